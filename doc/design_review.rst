@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported faults that they could show.
+A second reading of the plan against the requirements added cases C1 to C4.
+Each row gives the failing case, its severity, the fix that the specification now holds, and the bench run (``+test=NAME``) or flow run that covers it.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One tap window moved at P1 while gains are used at P5: at 100% valid, pixels 12 to 15 of a block multiply the next block's gains, and gain operands change in invalid cycles.
+     - high
+     - A mean window at P2 and a gain window at P5, each advanced when the first pixel of a new column or line reaches its stage, both loaded from one column buffer that holds until P5 has taken it.
+     - ``workload``, ``frames`` (bit-exact across block edges and back-to-back lines at 100% and random valid); operand-stability check in the bench
+   * - R2
+     - The platform's SRAM models OR a write into the old word, so a read-modify-write stores 0x300 for 0x200 and a reused gain bank reads wrong gains.
+     - high
+     - The project's own models, in which a write replaces the word, are used in every simulation and named for sign-off.
+     - ``frames`` and ``workload`` (stress beats after many read-modify-writes, gains after bank reuse); gate-level runs
+   * - R3
+     - Rows 0 and 1 due before the first pixel: the first window of a frame is fetched during the previous frame's last block, so a row finished ten cycles early still underran.
+     - high
+     - The fetch is retried in every cycle up to a deadline stated in port cycles: a row whose last beat is accepted at least 3 cycles before the line's first pixel is in time.
+     - ``errors`` (rows delivered exactly at the deadline, and one cycle late with an underrun expected)
+   * - R4
+     - A committed FRAME_WIDTH reached gain ingest two rows late, so rows of 96 beats were counted as 192.
+     - medium
+     - As E3: ingest takes its copy at the first gain beat with bit 63 after the request.
+     - ``frames`` (width changed in both directions across frames)
+   * - R5
+     - Gray coding of the line count fails at the wrap from 1,919 to 0, and separate synchronizers pair frame N+1 with line 1,919.
+     - medium
+     - Frame and line counts cross together as one POSITION snapshot through a request and acknowledge handshake.
+     - ``idle`` and ``frames`` (POSITION polled across frame ends, each read a consistent pair)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Stress beats dropped one at a time and without identity: after one loss the controller filed every later block one entry off.
+     - high
+     - A block enters the FIFO only with two places free, and beat 0 carries a first-beat flag, a start-of-frame flag, the block row and the block column.
+     - ``errors`` (stress_ready held low until blocks drop; every later beat's identity checked)
+   * - E2
+     - After a pixel reset alone, ingest restarted at row 0 while the controller went on mid-row, and every later frame kept the offset.
+     - high
+     - After a pixel reset, and after a GAIN_FRAME error, ingest discards beats up to one with bit 63 set.
+     - reset runs (pixel reset in mid-row, then a frame checked bit-exactly)
+   * - E3
+     - Ingest needs the geometry before the start-of-frame pixel brings the committed copy.
+     - high
+     - Ingest takes its copy at the first gain beat with bit 63 after the request, the pipeline at the first start of frame after that, and COMMIT_PENDING falls when both are taken.
+     - ``frames``, reset runs
+   * - E4
+     - With a two-flop reset synchronizer, a write in the first cycle after fab_rst_n rose was lost with an OKAY response.
+     - high
+     - Both resets are released synchronously by the chip's reset controller and used directly as synchronous resets.
+     - reset runs (AHB write and read, pixel and gain beat in the first cycle after each reset)
+   * - E5
+     - A second COMMIT toggled the request back, and a COMMIT during a pixel reset was answered OKAY and lost.
+     - high
+     - A four-phase handshake, and COMMIT (like every shadow write) gets ERROR while a commit is pending or the pixel domain is in reset; STATUS.ACTIVE_VALID shows whether the active copy is valid.
+     - ``frames`` (COMMIT twice in one blanking), reset runs (COMMIT during and right after a pixel reset)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The 2 x 2 gain-bank array is 84 um tall, but a notch of 50% x 60% left a west column 78 um tall.
+     - high
+     - The notch takes 45% of the width and two thirds of the height (still 30% of the box).
+     - floorplan check in CI (macros inside the L, clear of the notch, channel widths); placement run
+   * - B2
+     - Same as R3.
+     - medium
+     - As R3.
+     - As R3
+   * - B3
+     - Resetting every flop would add a gate to about 5,300 storage flops and a reset net with over 5,000 loads.
+     - medium
+     - Only control state is reset.
+     - gate-level runs from random and all-ones starts; four-state simulation with no control output unknown after reset
+   * - B4
+     - Nine-operand sums and leading-one normalization each exceed one stage at the slow corner.
+     - medium
+     - The weight sum and reciprocal are computed beside the gain products, and normalization takes two stages.
+     - placed timing at the slow corner (runs record)
+   * - B5
+     - Port registers behind valid gates at the die's extremes risk the port-skew bar.
+     - medium
+     - Port registers sit at one depth of the tree; if the bar fails they become ungated registers with load enables.
+     - sign-off's clocks check at the first routed run
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - After a pixel reset, gain_ready stays low until a commit completes, but the commit waits for a gain beat, so it never completes; and a commit with ENABLE 0 waits for gains that the controller does not send.
+     - high
+     - A commit request opens ingest, which discards up to bit 63; a commit with ENABLE 0 is taken at the next start of frame without a gain beat.
+     - reset runs and ``frames`` (commit after reset with no gain stream; ENABLE 0 with stress enabled)
+   * - C2
+     - A fabric reset during a commit left ingest and pipeline with different geometry, and a start of frame just after the reset could copy cleared shadows.
+     - high
+     - Shadows are not reset; the pixel side completes a commit that it has received, and STATUS.BUSY refuses shadow writes until it has.
+     - reset runs (fabric reset in each cycle of a commit transfer)
+   * - C3
+     - A gain frame restarted mid-frame overwrote the banks being read.
+     - high
+     - The row limit admits rows of a new gain frame only into banks that the served frame no longer needs; the served frame keeps its rows and misses at the first row that never came, and the new gain frame serves the next pixel frame.
+     - ``errors`` (restart mid-frame)
+   * - C4
+     - An abstract that obstructs the notch on every layer blocks the area that belongs to the stream decompressor.
+     - high
+     - The hand-off LEF claims only the L: its outline is the L by an OVERLAP obstruction, and routing-layer obstructions lie only inside the L. The notch blockages stay in the block's own database.
+     - the LEF written by the flow (integration notes)

@@ -1,0 +1,361 @@
+francolin-bic specification
+===========================
+
+francolin-bic is the burn-in compensation block of a tablet OLED display driver.
+It sits between the color stage and the timing controller and handles one pixel per clock at 1.0625 GHz.
+For every pixel it adds a stress weight to a per-block sum, which leaves on the stress stream for the compensation-memory controller, and it multiplies the pixel by a gain that is interpolated from per-block gains that the controller sends back.
+The block is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros.
+
+Ports and registers are listed in the interface description (:doc:`interface`).
+This document gives the function, exactly enough to build a bit-exact model from, and the clocks, resets, memories and floorplan.
+
+Frame geometry
+--------------
+
+A frame is ``W`` pixels wide and ``H`` lines high.
+``W`` and ``H`` come from the FRAME_WIDTH and FRAME_HEIGHT registers.
+Both are multiples of 16, ``W`` from 64 to 3,072 and ``H`` from 64 to 1,920.
+Blocks are 16 x 16 pixels, so a frame has ``NBX = W/16`` block columns (4 to 192) and ``NBY = H/16`` block rows (4 to 120).
+
+A pixel at column ``x`` and line ``y`` lies in block column ``bx = x >> 4`` and block row ``by = y >> 4``, at offsets ``ox = x & 15`` and ``oy = y & 15``.
+
+The input marks the first pixel of a frame with ``pix_in_sof`` and the last pixel of each line with ``pix_in_eol``.
+Markers count only in cycles with ``pix_in_valid`` high.
+``pix_in_valid`` may be high in every cycle, including the cycle after an end of line and the cycle after the last pixel of a frame, and it may fall in any cycle.
+The block never stalls the input.
+
+Positions are counted from the markers.
+A start-of-frame pixel is at ``x = 0, y = 0``.
+The pixel after an end-of-line pixel is at ``x = 0`` of the next line.
+Every other valid pixel is at ``x + 1`` on the same line.
+
+Pixel pipeline
+--------------
+
+Latency
+~~~~~~~
+
+A valid pixel that is on the input ports in cycle ``n`` is on the output ports in cycle ``n + 13``, with ``pix_out_valid`` high and its markers copied.
+The latency is 13 cycles for every pixel, whatever the traffic, mode or error state.
+In a cycle with no pixel to send, ``pix_out_valid`` is low, and ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` hold their last values.
+
+Output code
+~~~~~~~~~~~
+
+Each pixel has three 10-bit codes ``code_c`` (``c`` is R, G or B).
+The output code is
+
+.. code-block:: text
+
+   out_c = min(1023, (code_c * G_c + 256) >> 9)
+
+where ``G_c`` is the pixel's U1.9 gain (0 to 1023) for that channel.
+A pixel that is *passed unchanged* has ``out_c = code_c``, which is the result for ``G_c = 512``.
+
+A pixel is passed unchanged when any of the following holds:
+
+- no commit has completed since the last pixel-domain reset (STATUS.ACTIVE_VALID is 0);
+- ENABLE is 0 in the frame's copy of CTRL;
+- the pixel is not inside a good frame (see `Frame errors`_);
+- a window fetch of its frame has missed its deadline at or before its line (see `Window fetch and deadline`_).
+
+Gain of a pixel
+~~~~~~~~~~~~~~~
+
+The gain is a weighted mean of the gains of the 3 x 3 blocks around the pixel's block, read from the gain row banks.
+For tap ``(i, j)``, with ``i`` and ``j`` each in -1, 0 and +1, the entry is that of block row ``clamp(by + i, 0, NBY - 1)`` and block column ``clamp(bx + j, 0, NBX - 1)``.
+Each entry holds three U1.9 gains ``g_R``, ``g_G``, ``g_B`` and an 8-bit mean static luma ``m``.
+
+**Spatial weight.**
+Per axis, with ``u = 2 * o - 15`` for the pixel's offset ``o`` (``ox`` or ``oy``), the weights in 32nds are
+
+.. code-block:: text
+
+   a(-1) = max(0, -u)
+   a( 0) = 32 - |u|
+   a(+1) = max(0,  u)
+
+and the spatial weight of tap ``(i, j)`` is ``sw = a_y(i) * a_x(j)`` (0 to 961).
+The nine spatial weights of a pixel add up to 1,024.
+Because one of the two outer weights of each axis is always zero, a window of two entries per axis, the centre and the neighbour on the side of the offset, gives the same result as three.
+The parameter TAPS (9, 6 or 4) selects how many taps are built, and the result does not depend on it.
+
+**Range weight.**
+The range index of a tap is ``ri = min(31, |guide - m| >> 3)``, where ``guide`` is ``pix_in_guide`` of the pixel, and the range weight is ``rw = RANGE[ri]``, an 8-bit entry of the range table.
+
+**Tap weight.**
+``tw = (sw * rw) >> 6``, 0 to 3,829.
+The weight sum ``S`` is the sum of the nine tap weights, 0 to 4,080.
+
+**Weighted gain sum.**
+``SUM_c`` is the sum over the nine taps of ``tw * g_c``, 0 to 4,173,840 (22 bits).
+
+**Normalization.**
+If ``S`` is zero, the gains of the centre tap are used: ``G_c = g_c(0, 0)``.
+Otherwise let ``e`` be the position of the leading one of ``S`` (0 to 11) and ``N = S << (11 - e)``, so that ``N`` lies from 2,048 to 4,095.
+The reciprocal is interpolated in a constant table of 129 entries
+
+.. code-block:: text
+
+   T[k] = floor((2^22 + 1024 + 8 * k) / (2048 + 16 * k))      k = 0 .. 128
+   k    = N[10:4]
+   f    = N[3:0]
+   REC  = T[k] - (((T[k] - T[k+1]) * f + 8) >> 4)
+
+and the gain is
+
+.. code-block:: text
+
+   G_c = min(1023, (SUM_c * REC + 2^(10 + e)) >> (11 + e))
+
+``T[0]`` is 2,048 and ``T[128]`` is 1,024.
+Where every tap has the same gain ``g`` and the same range weight, ``G_c`` equals ``g`` to within one unit of the last place.
+
+Stages
+~~~~~~
+
+The pipeline runs in 13 registered stages, P0 (input port registers) to P12 (output port registers).
+The table gives the planned split, which the RTL may move by a stage where timing needs it as long as the latency holds.
+
+======  ================================================  ==========================================  ======================================
+Stage   Upsample and apply                                Weight normalization                        Stress
+======  ================================================  ==========================================  ======================================
+P0      input port registers
+P1      x, y, block offsets, frame checks                                                             PWL knot pair lookup
+P2      mean window; range index, nine times                                                          PWL interpolation multiply
+P3      range table lookup, nine times                                                                line accumulator
+P4      spatial times range weight, nine taps                                                         block end: accumulator bank read
+P5      gain window; 27 gain products                     weight sum                                  add
+P6      gain products                                     leading one, normalize ``S``                write back, or offer to the FIFO
+P7      per-channel sums of nine products                 reciprocal table and interpolation
+P8-P9   normalize multiplies, round and saturate
+P10     code times gain
+P11     round, saturate, select passed-unchanged code
+P12     output port registers
+======  ================================================  ==========================================  ======================================
+
+A pixel on the input in cycle ``n`` is held in stage ``Pk`` during cycle ``n + 1 + k``.
+
+Every stage register loads only in a cycle in which its valid bit is set, so the operands of every multiplier hold still in cycles without a valid pixel.
+The RGB code rides a delay line to the apply stages.
+
+Window fetch and deadline
+-------------------------
+
+The window entries are read from the gain row banks one block column at a time.
+A column fetch reads the three rows that the current line needs from three banks in one cycle.
+At the start of a line, columns 0 and 1 are fetched.
+During the line, the next column is fetched as soon as the gain window has taken the previous one, which is always before the pixels of the next block need it.
+The last block column of a line needs no fetch, because its right-hand column repeats its centre.
+
+The fetch of a line's first two columns needs the three rows of that line (``by - 1``, ``by`` and ``by + 1``, clamped) to be complete in the banks.
+A row is complete when its last beat has been written.
+The fetch is tried in every cycle until it succeeds or its deadline passes.
+
+**Deadline.**
+Let the first pixel of line ``y`` be on the input in cycle ``p``.
+The fetch succeeds if each row that it needs had its last beat accepted on the gain port (``gain_valid`` and ``gain_ready`` high) in a cycle ``a <= p - 3``.
+If a row's last beat is accepted later, the fetch misses: GAIN_UNDERRUN is set, and every pixel from the first pixel of line ``y`` to the end of the frame is passed unchanged.
+
+For a frame's line 0 the rows are rows 0 and 1 of the gain frame bound to the pixel frame (see `Gain frames and banks`_).
+
+Gain frames and banks
+---------------------
+
+The controller sends gains as a stream of 64-bit beats on ``gain_data``, one beat per block in raster order, row by row.
+A beat holds ``g_R`` in bits 9:0, ``g_G`` in bits 19:10, ``g_B`` in bits 29:20 and the mean ``m`` in bits 37:30.
+Bit 63 is set on the first beat of a gain frame, and clear on all others.
+Bits 62:38 are ignored.
+
+Ingest counts ``NBX_i`` beats to a row and ``NBY_i`` rows to a gain frame, from its own copy of FRAME_WIDTH and FRAME_HEIGHT (see `Commit`_).
+
+Rows go round four banks.
+Ingest numbers the rows that it writes consecutively, across gain frames, and row ``v`` of that count goes to bank ``v mod 4``.
+A gain frame therefore starts in whichever bank follows the last row written.
+
+**Row limit.**
+Ingest may write row ``v`` only when ``v <= V_p + 2``, where ``V_p`` is the number, in the same count, of the row that the fetch side serves.
+While the fetch side serves block row ``r`` of a frame whose gain frame starts at row ``v0``, ``V_p = v0 + r``.
+``V_p`` moves to ``v0 + r + 1`` when the fetch side starts on the first line of block row ``r + 1``.
+When the fetch side serves no frame (before binding, after a miss, after a frame error, or with ENABLE at 0), ``V_p`` is one less than the first row of the newest gain frame, so that only its rows 0 and 1 are admitted.
+While the next beat is not admitted, ``gain_ready`` is low.
+Ingest never writes a bank that the fetch side reads in the same cycle, because a fetch reads only complete rows inside the limit and ingest writes only the row after them.
+
+**Binding.**
+When the fetch side starts on line 0 of a frame, it binds the frame to the newest gain frame, provided that gain frame has not been bound to an earlier pixel frame.
+It keeps trying, in every cycle up to the deadline of line 0, so a gain frame that starts late is still bound.
+A pixel frame with no gain frame at its deadline misses, and every pixel of it is passed unchanged.
+A bound gain frame is used by that pixel frame alone, whether or not it misses.
+If the bound gain frame's geometry differs from the pixel frame's, the frame misses.
+
+**Gain frame errors.**
+A beat whose bit 63 does not match the row count sets GAIN_FRAME:
+
+- bit 63 set on a beat that is not the first of a gain frame: the beat is taken as row 0, column 0 of a new gain frame, which starts at the next row of the count;
+- bit 63 clear on the beat that should start a gain frame: that beat and every later one up to a beat with bit 63 set are accepted and discarded.
+
+After a pixel-domain reset, and while ingest's copy has ENABLE at 0, beats are accepted and discarded up to a beat with bit 63 set (see `Commit`_ for when ingest opens).
+
+The pixel frame being served keeps its own rows after a gain frame restarts in the middle: the row limit stops the new rows from overwriting rows that it still needs, and it misses when it comes to a row of its old gain frame that never arrived.
+
+Stress accumulation
+-------------------
+
+**Stress weight.**
+Each channel has a 33-knot table ``K_c[0..32]`` of 14-bit weights.
+For a code ``x``, with ``i = x >> 5`` and ``f = x & 31``,
+
+.. code-block:: text
+
+   w_c = (K_c[i] * (32 - f) + K_c[i + 1] * f + 16) >> 5
+
+which lies from 0 to 16,383.
+
+**Block sums.**
+While STRESS_EN is 1 in the frame's copy of CTRL, the weights of the valid pixels of each block are added up per channel.
+The sum of a block over one line (18 bits) is added into the block's entry at the block's last pixel on that line (``ox = 15``).
+On the first line of a block row (``oy = 0``) the entry is written with the line sum.
+On lines 1 to 14 the entry is read, the line sum is added, and the entry is written back.
+On line 15 the entry is read and the line sum is added, and the block's three 22-bit sums leave on the stress stream.
+A block's sum is at most 256 x 16,383, so 22 bits never overflow.
+
+**Stress beats.**
+Each block gives two beats, beat 0 first:
+
+========  ===================================================================
+Beat      Bits
+========  ===================================================================
+0         63: 1 (first beat); 62: 1 on block row 0, column 0; 61:55: block row;
+          54:47: block column; 46:44: 0; 43:22: green sum; 21:0: red sum
+1         63: 0; 62:22: 0; 21:0: blue sum
+========  ===================================================================
+
+Beats leave in block order through a FIFO of 16 beats on ``stress_valid``, ``stress_ready`` and ``stress_data``.
+A block's beats are offered to the FIFO in cycle ``p + 6``, where ``p`` is the cycle in which the block's last pixel was on the input.
+A block enters only if at least two places are free at the start of that cycle; a place is free when its beat has been accepted on the port (``stress_valid`` and ``stress_ready`` high) in an earlier cycle, or was never filled.
+Otherwise both beats are dropped and STRESS_OVERFLOW is set.
+The row and column in beat 0 let the controller realign after a loss.
+
+Frame errors
+------------
+
+A frame is *good* from its start-of-frame pixel until its last pixel, unless one of these GEOMETRY errors occurs first:
+
+- an end-of-line pixel at ``x != W - 1``;
+- a pixel at ``x = W - 1`` without end of line;
+- a start-of-frame pixel while the previous frame is not complete (it has not yet had ``H`` end-of-line pixels); this pixel starts a new frame, which is not good from its start;
+- a valid pixel without start of frame after the last end of line of a frame.
+
+A GEOMETRY error sets the flag, and the offending pixel and every later pixel up to the next start of frame are passed unchanged.
+Stress accumulation stops at the offending pixel for the rest of that frame: blocks whose last pixel came earlier have already left, and no later block of that frame gives beats.
+The first start-of-frame pixel after a pixel-domain reset is never an error, and pixels before it are passed unchanged and counted nowhere.
+
+Registers and commit
+--------------------
+
+Software writes CTRL, FRAME_WIDTH, FRAME_HEIGHT, the three PWL tables and the range table in the fabric domain.
+These are shadow copies.
+They are not reset by either reset, so software writes every one of them before the first commit.
+
+Commit
+~~~~~~
+
+Writing COMMIT with bit 0 set requests a copy of all shadows into the pixel domain, and STATUS.COMMIT_PENDING rises.
+The copy is taken in two parts.
+
+- If the new ENABLE is 1, gain ingest takes FRAME_WIDTH and FRAME_HEIGHT at the first gain beat with bit 63 that it accepts after the request reaches it, and starts that gain frame with them. The pipeline takes everything at the first start-of-frame pixel after that beat.
+- If the new ENABLE is 0, ingest and pipeline take their copies at the first start-of-frame pixel after the request reaches the pixel domain, and no gain beat is needed.
+
+The request reaches the pixel domain between 2 and 4 ``pix_clk`` cycles after the COMMIT write's data phase ends, with both clocks running.
+COMMIT_PENDING falls within 5 ``fab_clk`` cycles after both copies are taken, and STATUS.ACTIVE_VALID is then 1.
+
+The pipeline's copy moves with the start-of-frame pixel: each table and control bit switches at the stage that reads it, so no pixel mixes two frames' settings.
+
+From the moment a commit request reaches the pixel domain, ingest accepts beats (gain_ready high) even where it had been closed after a reset, and discards them up to the first beat with bit 63 set, unless it is already counting a gain frame.
+
+Refused writes
+~~~~~~~~~~~~~~
+
+A write to a shadow register, a table or COMMIT gets an AHB ERROR response and changes nothing while any of these holds:
+
+- COMMIT_PENDING is 1;
+- the pixel domain is in reset as seen from the fabric domain (STATUS.PIX_RESET);
+- STATUS.BUSY is 1: the pixel domain is still completing a commit that it received before a fabric-domain reset.
+
+A write of FRAME_WIDTH or FRAME_HEIGHT with a value outside its range, or not a multiple of 16, also gets ERROR and changes nothing.
+
+Status and errors
+~~~~~~~~~~~~~~~~~
+
+The error flags are GAIN_UNDERRUN, STRESS_OVERFLOW, GAIN_FRAME and GEOMETRY.
+Each is set in the pixel domain by its event and stays set until software clears it by writing 1 to its bit of ERROR.
+A flag is visible in ERROR within 5 ``fab_clk`` cycles after the event.
+A write of ERROR clears the written bits in the pixel domain through a handshake; the cleared bits read 0 from the next transfer on, and an event that happens while the clear is in flight may be lost.
+A write of ERROR while an earlier clear is still in flight gets an ERROR response.
+
+POSITION holds the frame count (start-of-frame pixels since the pixel-domain reset, modulo 65,536) and the line count (end-of-line pixels since the last start of frame) as one pair, taken in one ``pix_clk`` cycle and refreshed continuously through a request and acknowledge handshake.
+Reads never wait on ``pix_clk``.
+
+Clocks and resets
+-----------------
+
+==========  ===================  ===========================================================
+Clock       Period               Domain
+==========  ===================  ===========================================================
+pix_clk     941 ps (1.0625 GHz)  pixel pipeline, gain and stress streams, active tables, SRAMs
+fab_clk     2.5 ns (400 MHz)     AHB-Lite, shadow registers and tables, status mirrors
+==========  ===================  ===========================================================
+
+The clocks are asynchronous.
+Each domain has its own active-low reset, ``pix_rst_n`` and ``fab_rst_n``, asserted asynchronously and released synchronously to its clock by the chip's reset controller.
+Each reset is used directly as the synchronous reset of its domain, so a transfer in the first cycle after release is taken.
+Only control state is reset: valid bits, counters, pointers, handshakes, flags and registers with a stated reset value.
+
+**Pixel-domain reset.**
+``pix_rst_n`` must stay low for at least 12 ``pix_clk`` cycles, with ``fab_clk`` running, so that the fabric side sees it through its two-flop synchronizer.
+While it is low, ``pix_out_valid``, ``stress_valid`` and ``gain_ready`` are low and input pixels are dropped.
+It empties the pipeline and the stress FIFO, clears the error flags, the counts and the bank state, makes the active copy invalid and aborts the handshakes on both sides.
+After it, the pipeline passes pixels unchanged until the next commit completes, and ingest accepts no beat until a commit request arrives.
+
+**Fabric-domain reset.**
+``fab_rst_n`` must stay low for at least 4 ``fab_clk`` cycles, with ``pix_clk`` running.
+It resets the AHB slave, the fabric halves of the handshakes, COMMIT_PENDING and the status mirrors.
+It does not reset the shadows.
+A commit that the pixel domain has already received is completed there, and STATUS.BUSY stays 1 until it is, so that no shadow changes under the copy.
+The pixel domain keeps running on its active copy.
+
+Both resets may be asserted together, in any order.
+
+Modes
+-----
+
+There are two modes, ``func`` and ``shift``.
+In ``shift`` both clocks run at 200 MHz (5 ns), ``scan_en`` selects the scan path of every flop and ``test_mode`` forces every clock gate open.
+Scan chains stay inside one clock domain: chains 0 to 5 on ``pix_clk`` and 6 and 7 on ``fab_clk``.
+No chain ends on a synchronizer's first stage.
+In ``func``, ``scan_en`` and ``test_mode`` are 0.
+
+Memories
+--------
+
+============================  =================  =====  ======================================================
+Instance                      Macro              Count  Holds
+============================  =================  =====  ======================================================
+accumulator banks 0 and 1     fakeram7_256x34    2      block-row stress sums, 192 entries x 66 bits
+gain banks 0 to 3             fakeram_256x64     4      one block row of gains each, 192 entries x 38 bits
+============================  =================  =====  ======================================================
+
+Each macro is single-port with a one-cycle read, behind a wrapper module (``sram_256x34``, ``sram_256x64``).
+The accumulator entry of block column ``bx`` is at address ``bx`` in both banks: bank 0 holds the red sum in bits 21:0 and green bits 11:0 in bits 33:22, bank 1 holds green bits 21:12 in bits 9:0 and the blue sum in bits 31:10.
+A gain entry is stored as bits 37:0 of the beat, at address ``bx``.
+
+The platform's simulation models OR a write into the old word.
+The project's own models (``models/``) replace the word on a write and give unknown read data after a cycle with ``ce_in`` low; they are the models used in every simulation and named for sign-off.
+
+Power
+-----
+
+Full load is 3,072 x 1,920 pixels at 144 Hz, 849.35 Mpixel/s, about 80% of cycles valid.
+In idle (no pixels, AHB polling) the standard-cell power must be at most 15% of full load, and at partial load (60 Hz, about a third of cycles valid, in line bursts) at most 55%.
+Stage registers are gated by their valid bits, table registers by their write enables, and each unit has a coarse gate that closes when nothing is in flight in it.
+At least 92% of flops are behind a clock gate.

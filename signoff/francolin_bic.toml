@@ -1,0 +1,41 @@
+# francolin_bic sign-off configuration
+
+include = "signoff/francolin_bic.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# functional and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/francolin_bic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/francolin_bic_shift.sdc"]
+
+# memories, with the project's own simulation models
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# activity for power: the full-load workload, four full-width lines
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after global placement"

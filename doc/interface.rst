@@ -113,8 +113,8 @@ Bits not listed read 0 and ignore writes.
 Address    Name              Access  Reset       Fields
 =========  ================  ======  ==========  ========================================================
 0x000      CTRL              RW      none        0 ENABLE, 1 STRESS_EN
-0x004      FRAME_WIDTH       RW      none        11:0 width in pixels, 64 to 3,072, multiple of 16
-0x008      FRAME_HEIGHT      RW      none        11:0 height in lines, 64 to 1,920, multiple of 16
+0x004      FRAME_WIDTH       RW      none        11:4 width in blocks of 16 pixels, 64 to 3,072 pixels
+0x008      FRAME_HEIGHT      RW      none        11:4 height in blocks of 16 lines, 64 to 1,920 lines
 0x00C      COMMIT            W       --          0 request a commit; reads 0
 0x010      STATUS            R       see below   0 COMMIT_PENDING, 1 ACTIVE_VALID, 2 PIX_RESET, 3 BUSY
 0x014      ERROR             R/W1C   0           0 GAIN_UNDERRUN, 1 STRESS_OVERFLOW, 2 GAIN_FRAME, 3 GEOMETRY
@@ -142,7 +142,7 @@ Pixel-domain reset with a commit pending          the commit is aborted, COMMIT_
 Fabric-domain reset with a commit received        the pixel domain completes it; BUSY is 1 until it has
 Fabric-domain reset before the request crossed    the request is dropped
 ERROR write while a clear is in flight            ERROR response, the flags are unchanged
-Event during a clear in flight                    the event may be lost
+Event during a clear in flight                    the flag shows once the clear completes
 Fetch read and ingest write on one bank           cannot happen (specification, Gain frames and banks)
 Gain beat with the row limit reached              ``gain_ready`` low; the beat waits
 Gain beat in the first cycle after pixel reset    not accepted: ``gain_ready`` is low until a commit request arrives

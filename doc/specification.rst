@@ -38,6 +38,7 @@ Latency
 A valid pixel that is on the input ports in cycle ``n`` is on the output ports in cycle ``n + 13``, with ``pix_out_valid`` high and its markers copied.
 The latency is 13 cycles for every pixel, whatever the traffic, mode or error state.
 In a cycle with no pixel to send, ``pix_out_valid`` is low, and ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` hold their last values.
+A pixel-domain reset sets ``pix_out_sof`` and ``pix_out_eol`` to 0; ``pix_out_data`` is not reset.
 
 Output code
 ~~~~~~~~~~~
@@ -81,10 +82,10 @@ Because one of the two outer weights of each axis is always zero, a window of tw
 The parameter TAPS (9, 6 or 4) selects how many taps are built, and the result does not depend on it.
 
 **Range weight.**
-The range index of a tap is ``ri = min(31, |guide - m| >> 3)``, where ``guide`` is ``pix_in_guide`` of the pixel, and the range weight is ``rw = RANGE[ri]``, an 8-bit entry of the range table.
+The range index of a tap is ``ri = |guide - m| >> 3`` (0 to 31), where ``guide`` is ``pix_in_guide`` of the pixel, and the range weight is ``rw = RANGE[ri]``, an 8-bit entry of the range table.
 
 **Tap weight.**
-``tw = (sw * rw) >> 6``, 0 to 3,829.
+``tw = (sw * rw) >> 6``, 0 to 3,828.
 The weight sum ``S`` is the sum of the nine tap weights, 0 to 4,080.
 
 **Weighted gain sum.**
@@ -177,14 +178,17 @@ A gain frame therefore starts in whichever bank follows the last row written.
 Ingest may write row ``v`` only when ``v <= V_p + 2``, where ``V_p`` is the number, in the same count, of the row that the fetch side serves.
 While the fetch side serves block row ``r`` of a frame whose gain frame starts at row ``v0``, ``V_p = v0 + r``.
 ``V_p`` moves to ``v0 + r + 1`` when the fetch side starts on the first line of block row ``r + 1``.
-When the fetch side serves no frame (before binding, after a miss, after a frame error, or with ENABLE at 0), ``V_p`` is one less than the first row of the newest gain frame, so that only its rows 0 and 1 are admitted.
+When the fetch side serves no frame (before binding, after a miss, after a frame error, or with ENABLE at 0), ``V_p`` is one less than the first row of the newest gain frame, so that only its rows 0 and 1 are admitted, as long as that gain frame has not been bound.
+Once it has been bound and the frame that it served has ended or missed, every row is admitted, so that the rest of it drains into the banks and the stream never stops.
 While the next beat is not admitted, ``gain_ready`` is low.
+Because ``gain_ready`` is a register, a beat with bit 63 that starts a gain frame beyond the limit can be accepted before its row is admitted; it is then held, with ``gain_ready`` low, until the row is admitted.
 Ingest never writes a bank that the fetch side reads in the same cycle, because a fetch reads only complete rows inside the limit and ingest writes only the row after them.
 
 **Binding.**
-When the fetch side starts on line 0 of a frame, it binds the frame to the newest gain frame, provided that gain frame has not been bound to an earlier pixel frame.
-It keeps trying, in every cycle up to the deadline of line 0, so a gain frame that starts late is still bound.
-A pixel frame with no gain frame at its deadline misses, and every pixel of it is passed unchanged.
+A pixel frame whose start-of-frame pixel is on the input in cycle ``p`` is bound to the newest gain frame whose first beat was accepted in a cycle ``a <= p - 3``, provided that gain frame has not been bound to an earlier pixel frame.
+The fetch side keeps trying up to that deadline, so a gain frame that starts late is still bound.
+Only a frame that is good and has ENABLE 1 and a valid active copy at its start binds a gain frame.
+Such a frame with no gain frame at its deadline misses, and every pixel of it is passed unchanged.
 A bound gain frame is used by that pixel frame alone, whether or not it misses.
 If the bound gain frame's geometry differs from the pixel frame's, the frame misses.
 
@@ -266,7 +270,8 @@ The copy is taken in two parts.
 - If the new ENABLE is 1, gain ingest takes FRAME_WIDTH and FRAME_HEIGHT at the first gain beat with bit 63 that it accepts after the request reaches it, and starts that gain frame with them. The pipeline takes everything at the first start-of-frame pixel after that beat.
 - If the new ENABLE is 0, ingest and pipeline take their copies at the first start-of-frame pixel after the request reaches the pixel domain, and no gain beat is needed.
 
-The request reaches the pixel domain between 2 and 4 ``pix_clk`` cycles after the COMMIT write's data phase ends, with both clocks running.
+The request reaches the pixel domain between 2 and 4 ``pix_clk`` cycles after the COMMIT write's data phase ends, with both clocks running, or later if the previous commit's acknowledge is still returning to zero.
+With ENABLE 1, the taking start-of-frame pixel is the first one on the input at least one cycle after the bit-63 beat is accepted.
 COMMIT_PENDING falls within 5 ``fab_clk`` cycles after both copies are taken, and STATUS.ACTIVE_VALID is then 1.
 
 The pipeline's copy moves with the start-of-frame pixel: each table and control bit switches at the stage that reads it, so no pixel mixes two frames' settings.
@@ -282,7 +287,9 @@ A write to a shadow register, a table or COMMIT gets an AHB ERROR response and c
 - the pixel domain is in reset as seen from the fabric domain (STATUS.PIX_RESET);
 - STATUS.BUSY is 1: the pixel domain is still completing a commit that it received before a fabric-domain reset.
 
-A write of FRAME_WIDTH or FRAME_HEIGHT with a value outside its range, or not a multiple of 16, also gets ERROR and changes nothing.
+FRAME_WIDTH and FRAME_HEIGHT keep whole blocks: bits 3:0 of a write are dropped, and a value outside the range is stored as the nearest bound (64, or 3,072 for the width and 1,920 for the height).
+PIX_RESET is a synchronized mirror, so it reads 1, and writes are refused, for up to 3 ``fab_clk`` cycles after ``pix_rst_n`` rises.
+A write to STATUS or POSITION is ignored with an OKAY response.
 
 Status and errors
 ~~~~~~~~~~~~~~~~~
@@ -290,7 +297,8 @@ Status and errors
 The error flags are GAIN_UNDERRUN, STRESS_OVERFLOW, GAIN_FRAME and GEOMETRY.
 Each is set in the pixel domain by its event and stays set until software clears it by writing 1 to its bit of ERROR.
 A flag is visible in ERROR within 5 ``fab_clk`` cycles after the event.
-A write of ERROR clears the written bits in the pixel domain through a handshake; the cleared bits read 0 from the next transfer on, and an event that happens while the clear is in flight may be lost.
+A write of ERROR clears the written bits in the pixel domain through a handshake.
+The cleared bits read 0 from the next transfer on, and stay hidden until the handshake completes, so an event that happens while the clear is in flight shows a few cycles late rather than being lost.
 A write of ERROR while an earlier clear is still in flight gets an ERROR response.
 
 POSITION holds the frame count (start-of-frame pixels since the pixel-domain reset, modulo 65,536) and the line count (end-of-line pixels since the last start of frame) as one pair, taken in one ``pix_clk`` cycle and refreshed continuously through a request and acknowledge handshake.

@@ -53,6 +53,9 @@ module francolin_bic (
   output logic [7:0]  scan_out
 );
 
+  // Taps built in the upsampling window; the result is the same for 9, 6 and 4
+  localparam int TAPS = 6;
+
   logic                      test_enable;
 
   logic                      take_p0;
@@ -186,7 +189,9 @@ module francolin_bic (
   );
 
   // Upsampling and apply
-  bic_upsample u_upsample (
+  bic_upsample #(
+    .TAPS (TAPS)
+  ) u_upsample (
     .clk           (pix_clk),
     .rst_n         (pix_rst_n),
     .p1_valid      (p1_valid),

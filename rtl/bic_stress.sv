@@ -117,11 +117,11 @@ module bic_stress (
     end
   end
 
-  // P1: look up knot pairs
+  // P1: look up knot pairs; channel 0 is red, in code bits 29:20
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      s1_low[c]  = knot[c][6'(p1_code[c * 10 + 5 +: 5])];
-      s1_high[c] = knot[c][6'(p1_code[c * 10 + 5 +: 5]) + 6'd1];
+      s1_low[c]  = knot[c][6'(p1_code[(2 - c) * 10 + 5 +: 5])];
+      s1_high[c] = knot[c][6'(p1_code[(2 - c) * 10 + 5 +: 5]) + 6'd1];
     end
   end
 
@@ -137,7 +137,7 @@ module bic_stress (
       for (int c = 0; c < CHANNELS; c++) begin
         s2_low[c]      <= s1_low[c];
         s2_high[c]     <= s1_high[c];
-        s2_fraction[c] <= p1_code[c * 10 +: 5];
+        s2_fraction[c] <= p1_code[(2 - c) * 10 +: 5];
       end
       s2_first <= (p1_ox == 4'd0);
       s2_last  <= (p1_ox == 4'd15);

@@ -367,3 +367,46 @@ Full load is 3,072 x 1,920 pixels at 144 Hz, 849.35 Mpixel/s, about 80% of cycle
 In idle (no pixels, AHB polling) the standard-cell power must be at most 15% of full load, and at partial load (60 Hz, about a third of cycles valid, in line bursts) at most 55%.
 Stage registers are gated by their valid bits, table registers by their write enables, and each unit has a coarse gate that closes when nothing is in flight in it.
 At least 92% of flops are behind a clock gate.
+
+Floorplan
+---------
+
+The outline is a 3:2 box whose north-east 30% belongs to the stream decompressor: the notch takes the east 45% of the width and the north two thirds of the height, so that the west column is tall enough for two gain macros stacked (84 um).
+The core is sized for 54% utilization, taken as cell area plus macro area over the area of the L.
+
+The figures of the trial-netlist run (run records, Trial netlist) give the derivation:
+
+=====================================  ===================
+Quantity                               Value
+=====================================  ===================
+cell area after scan replacement       7,175.9 um2
+macro area (2 x 8.93 x 42, 4 x 16.72 x 42)  3,559.1 um2
+L at 54%                               19,880 um2
+box (L / 0.7, 3:2)                     209.25 x 139.59 um
+notch                                  94.2 x 93.1 um
+west column                            114.0 x 92.1 um
+south band                             45.4 um tall
+=====================================  ===================
+
+The data flows west to east along the south band.
+Pixels enter on the west edge in the band and leave on the east edge below the notch.
+The gain and stress streams leave through the north edge of the west column.
+
+The four gain banks stand as a 2 x 2 array against the notch's west edge and the north edge: two mirrored columns whose pins (all on the west edge, M4) face a shared 14 um channel.
+Ingest enters the channel from the gain pins above it, and the window reads leave at its south mouth toward the upsampling logic in the band.
+The two accumulator banks stand as a mirrored pair at the west end of the column against the north edge, pins facing a 14 um channel, above the stress weighting.
+Channels are 14 um wide, and rows beside a macro are either flush or at least 14 um long, so that every row gets taps.
+Macros keep a halo and channels carry soft placement blockages.
+The notch is kept out of placement, routing and the power grid on every layer in the block's own database.
+
+Signals route on M1 to M7.
+The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over each SRAM, and an M8 and M9 mesh over the L; the block's supply pins are its M9 straps.
+
+Clocking
+--------
+
+``pix_clk`` enters on the west edge in the band and ``fab_clk`` on the south edge.
+The SRAM clock pins hang on the register tree rather than on a separate macro tree, and the port registers sit at one depth of the tree, so that port budgets count from one mean arrival.
+Coarse unit gates (``clock_gate``) stop the stress path when it is idle and the fabric-domain tables between writes.
+Fine gates are inferred by synthesis from the load enable of every stage register.
+The trial synthesis put 95.4% of the flops behind a clock gate.

@@ -73,8 +73,11 @@ foreach lib $slow_libs {
   if {[string match *fakeram* $lib]} continue
   lappend liberty_args -liberty $lib
 }
+# Map for delay, aiming at the share of the cycle left after derate, uncertainty and flop overhead
+set abc_target_ps [expr {round($period_ps / 1.05 - 28 - 90)}]
 setundef -zero
-abc -D $period_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -D $abc_target_ps -script [file join [file dirname [info script]] abc_delay.script] \
+  -constr $constraints {*}$liberty_args {*}$dont_use_args
 
 # Clean up and tie constants
 splitnets

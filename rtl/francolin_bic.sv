@@ -54,7 +54,7 @@ module francolin_bic (
 );
 
   // Taps built in the upsampling window; the result is the same for 9, 6 and 4
-  localparam int TAPS = 6;
+  localparam int TAPS = 4;
 
   logic                      test_enable;
 

@@ -1,18 +1,23 @@
 Trial synthesis: choice of TAPS
 ===============================
 
-The upsampling window's size was set from the cell count of the first synthesis, as the plan asks.
-The same RTL (commit 037ca14 with the top's TAPS changed) was synthesized three times with ``make synth`` (Yosys, LVT first, RVT and SLVT allowed, clock gates inferred from load enables).
-The counts are standard cells after mapping, with buffers and ties, from the flow's synthesis report.
+The upsampling window's size is set from the cell count of synthesis, as the plan asks.
+The same RTL was synthesized with the top's TAPS set to 9, 6 and 4 (``make synth``, Yosys, LVT first with RVT and SLVT allowed, clock gates inferred from load enables).
+Counts are standard cells after mapping, buffers and ties included, from the flow's synthesis report.
 
-====  ===========  =============  ======  ==========================
-TAPS  Cells        Cell area um2  Flops   Flops behind a clock gate
-====  ===========  =============  ======  ==========================
-9     55,589       7,370.9        7,382   95.7%
-6     46,568       6,284.5        7,009   95.4%
-4     40,573       5,561.9        6,808   95.3%
-====  ===========  =============  ======  ==========================
+The first round used the first synthesis script, which mapped adders with the stock full-adder map and ABC's default script.
+That netlist missed the clock by 106 ps after placement, so synthesis was changed to map for delay (no adder map, ``-noabc`` in the generic pass, then ABC with buffering for delay).
+The second round, with the script that the flow now uses, decides.
 
-TAPS 6 comes nearest to the planned 50,000 cells (3,432 under, against 5,589 over for 9), so the top sets TAPS to 6: three block columns by two block rows, the row on the side of the pixel's vertical offset.
+====  ==============================  ==============================  ======  ==========================
+TAPS  Cells, first script (037ca14)   Cells, delay mapping (current)  Flops   Flops behind a clock gate
+====  ==============================  ==============================  ======  ==========================
+9     55,589                          67,806                          7,382   95.7%
+6     46,568                          57,117                          7,009   95.4%
+4     40,573                          52,722                          6,808   95.3%
+====  ==============================  ==============================  ======  ==========================
+
+With the delay mapping, TAPS 4 comes nearest to the planned 50,000 cells (2,722 over), so the top sets TAPS to 4: a 2 x 2 window of the pixel's block and its neighbours on the side of each offset.
+The first round had pointed to 6, which is where the top stood until the synthesis script changed.
 The output does not depend on TAPS (specification, Gain of a pixel), so the bench results stand for every value.
 The macros add 3,559.1 um2 in every case.

@@ -39,3 +39,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after global placement"
+
+# Ports that the specification's limits leave out: the resets take their own
+# side's budget, the scan ports and static test inputs in function take the pixel
+# budget, and any other port the tightest of the pixel budgets
+[[timing.port]]
+name = "pix_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0

@@ -319,13 +319,13 @@ module bic_fetch (
     end
   end
 
-  // Row limit for ingest
+  // Row limit for ingest; a bound gain frame gets only rows 0 and 1 until its frame starts
   always_comb begin
     limit_update = 1'b0;
     limit_next = newest_row + 8'd1;
     if (bound_next) begin
       limit_update = 1'b1;
-      limit_next = base_next + {1'b0, line_next[10:4]} + 8'd2;
+      limit_next = attached_next ? base_next + {1'b0, line_next[10:4]} + 8'd2 : base_next + 8'd1;
     end else if (newest_valid & !newest_bound_next) begin
       limit_update = 1'b1;
     end

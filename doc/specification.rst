@@ -379,13 +379,13 @@ The figures of the trial-netlist run (run records, Trial netlist) give the deriv
 =====================================  ===================
 Quantity                               Value
 =====================================  ===================
-cell area after scan replacement       7,175.9 um2
+cell area after scan replacement       6,650.5 um2
 macro area (2 x 8.93 x 42, 4 x 16.72 x 42)  3,559.1 um2
-L at 54%                               19,880 um2
-box (L / 0.7, 3:2)                     209.25 x 139.59 um
-notch                                  94.2 x 93.1 um
-west column                            114.0 x 92.1 um
-south band                             45.4 um tall
+L at 54%                               18,907 um2
+box (L / 0.7, 3:2)                     204.12 x 136.08 um
+notch                                  91.9 x 90.7 um
+west column                            111.2 x 89.6 um
+south band                             44.3 um tall
 =====================================  ===================
 
 The data flows west to east along the south band.
@@ -409,4 +409,4 @@ Clocking
 The SRAM clock pins hang on the register tree rather than on a separate macro tree, and the port registers sit at one depth of the tree, so that port budgets count from one mean arrival.
 Coarse unit gates (``clock_gate``) stop the stress path when it is idle and the fabric-domain tables between writes.
 Fine gates are inferred by synthesis from the load enable of every stage register.
-The trial synthesis put 95.4% of the flops behind a clock gate.
+The trial synthesis put 95.3% of the flops behind a clock gate.

@@ -13,13 +13,13 @@ Clock tree, routing, GDS and a whole sign-off run have not been done yet, and se
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock (pix_clk, SS, 5% OCV, 28 ps uncertainty) | 941 ps | worst setup slack -0.2 ps after placement, estimated wires (TAPS 6) | trial netlist (`runs/trial_netlist.rst`) |
+| Clock (pix_clk, SS, 5% OCV, 28 ps uncertainty) | 941 ps | worst setup slack -6.4 ps after placement, estimated wires, ideal clocks | trial netlist (`runs/trial_netlist.rst`) |
 | Latency, port to port | at most 20 cycles, fixed | 13 cycles for every pixel | bench `+test=workload` |
 | Pixel rate at full load | 849.3 Mpixel/s | 850.17 Mpixel/s | bench `+test=workload` |
-| Cells | about 50,000 | 52,722 at synthesis (TAPS 4); 59,530 after scan and repair with TAPS 6 | `runs/taps_trial.rst`, trial netlist |
-| Utilization over the L | 54% at the start | 54.0% | trial netlist |
-| Flops behind clock gates | at least 92% | 95.4% at synthesis | `runs/taps_trial.rst` |
-| SLVT share of cells | at most 28% | 20.0% after placement (TAPS 6) | trial netlist |
+| Cells | about 50,000 | 52,722 at synthesis (TAPS 4), 57,741 after scan and repair | `runs/taps_trial.rst`, trial netlist |
+| Utilization over the L | 54% at the start | 54.0% at the floorplan (box 204.12 x 136.08 um) | trial netlist |
+| Flops behind clock gates | at least 92% | 95.3% at synthesis | `runs/taps_trial.rst` |
+| SLVT share of cells | at most 28% | 18.1% after placement | trial netlist |
 | Idle power / full load | at most 15% | not measured yet | |
 | Partial-load power / full load | at most 55% | not measured yet | |
 | Static IR drop per rail | at most 3% | not measured yet | |

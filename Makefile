@@ -111,3 +111,15 @@ early: $(BUILD)/4_global.odb
 # Every landing: lock, bench and mutants; the flow through global placement with its
 # checks; the early sign-off on the placed database; the floorplan check on a bad input
 ci: bench ci-flow early test-floorplan-check
+
+# The project's own checks: four-state reset simulation, clock gating and SLVT
+# shares on the placed or final database, and each check on its bad input
+.PHONY: own-checks test-own-checks
+CHECK_DB ?= $(BUILD)/5_place.odb
+
+own-checks:
+	scripts/xprop_reset.sh
+	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) scripts/gating_vt.tcl
+
+test-own-checks:
+	scripts/test_checks.sh

@@ -43,7 +43,10 @@
       "+test=partial",
       "+test=idle",
       "+test=frames",
-      "+test=errors"
+      "+test=errors",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

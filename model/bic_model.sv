@@ -6,6 +6,8 @@ package bic_model_pkg;
   localparam int LATENCY = 13;
   localparam int OFFER_DELAY = 6;
   localparam int DEADLINE = 3;
+  localparam int UNLIMITED = 32'h7fff_ffff;
+  localparam int SETTLE_CYCLES = 8;
 
   typedef enum int {
     FLAG_GAIN_UNDERRUN = 0,
@@ -152,6 +154,8 @@ package bic_model_pkg;
     int nby;
     longint start_cycle;
     bit bound;
+    bit used_early;
+    bit used_late;
     logic [37:0] entry[];
     longint row_done[];
 
@@ -162,6 +166,8 @@ package bic_model_pkg;
       this.nby = nby;
       this.start_cycle = start_cycle;
       bound = 0;
+      used_early = 0;
+      used_late = 0;
       entry = new[nbx * nby];
       row_done = new[nby];
       foreach (row_done[r]) row_done[r] = -1;
@@ -194,9 +200,16 @@ package bic_model_pkg;
     int gain_frame_ids;
     gain_frame current_gain;
     gain_frame gain_frames[$];
-    int admitted_row_limit;
     int beats_accepted;
     int beats_discarded;
+    bit opened_by_request;
+    longint settle_until;
+
+    // row limit, read as early and as late as the rules allow
+    gain_frame served_early;
+    gain_frame served_late;
+    int served_row_early;
+    int served_row_late;
 
     // pixel frame
     bit frame_seen;
@@ -273,7 +286,12 @@ package bic_model_pkg;
       next_row_number = 0;
       current_gain = null;
       gain_frames.delete();
-      admitted_row_limit = 1;
+      served_early = null;
+      served_late = null;
+      served_row_early = 0;
+      served_row_late = 0;
+      opened_by_request = 0;
+      settle_until = cycle + SETTLE_CYCLES;
       frame_seen = 0;
       frame_checked = 0;
       frame_good = 0;
@@ -300,13 +318,16 @@ package bic_model_pkg;
       request_live = 1;
       request_cycle = cycle;
       ingest_took = 0;
+      opened_by_request = (ingest_state == INGEST_CLOSED);
       if (ingest_state == INGEST_CLOSED) ingest_state = INGEST_WAIT;
+      settle_until = cycle + SETTLE_CYCLES;
     endfunction
 
     // Request lost to a fabric reset before it crossed
     function void commit_drop();
       request_live = 0;
       ingest_took = 0;
+      if (opened_by_request) ingest_state = INGEST_CLOSED;
     endfunction
 
     // Newest gain frame started no later than a cycle
@@ -327,17 +348,60 @@ package bic_model_pkg;
       ingest_row = 0;
       ingest_column = 0;
       ingest_state = INGEST_IN_FRAME;
-      if (g.v0 + 1 > admitted_row_limit) admitted_row_limit = g.v0 + 1;
+    endfunction
+
+    // Highest row that ingest may write
+    function int row_limit(bit late);
+      gain_frame served;
+      gain_frame newest;
+      served = late ? served_late : served_early;
+      if (served != null) return served.v0 + (late ? served_row_late : served_row_early) + 2;
+      if (gain_frames.size() == 0) return -1;
+      newest = gain_frames[$];
+      if (newest.bound && (late ? newest.used_late : newest.used_early)) return UNLIMITED;
+      return newest.v0 + 1;
+    endfunction
+
+    // Whether the next beat is surely admitted
+    function bit next_admitted();
+      case (ingest_state)
+        INGEST_WAIT: return 1;
+        INGEST_IN_FRAME: return current_gain.v0 + ingest_row <= row_limit(1);
+        default: return 0;
+      endcase
+    endfunction
+
+    // Whether the next beat is surely refused by the row limit
+    function bit next_refused();
+      if (ingest_state != INGEST_IN_FRAME) return 0;
+      return current_gain.v0 + ingest_row > row_limit(0);
+    endfunction
+
+    // Next row and limit, for messages
+    function string limit_text();
+      return $sformatf("row %0d, row %0d at most, %s", current_gain.v0 + ingest_row, row_limit(0),
+                       (served_early != null) ? "frame served" : "no frame served");
+    endfunction
+
+    // End the service of the bound gain frame
+    function void stop_serving(bit late_too);
+      if (served_early != null) served_early.used_early = 1;
+      served_early = null;
+      if (!late_too) return;
+      if (served_late != null) served_late.used_late = 1;
+      served_late = null;
     endfunction
 
     // Accepted gain beat; returns an error text or ""
-    function string gain_beat(longint cycle, logic [63:0] data);
+    function string gain_beat(longint cycle, logic [63:0] data, output string late_message);
       bit first;
       int row_number;
+      int limit;
       beats_accepted++;
+      late_message = "";
       if (ingest_state == INGEST_CLOSED)
         return $sformatf("gain beat accepted in cycle %0d while ingest is closed (no commit request since reset)", cycle);
-      if (cycle < request_cycle + 2 && request_live)
+      if (opened_by_request && cycle < request_cycle + 2)
         return $sformatf("gain beat accepted in cycle %0d, before the commit request of cycle %0d can have crossed",
                          cycle, request_cycle);
       first = data[63];
@@ -382,10 +446,13 @@ package bic_model_pkg;
         end
       endcase
 
+      // A start beat may be taken beyond the limit and held
       row_number = current_gain.v0 + ingest_row;
-      if (row_number > admitted_row_limit + 2 + 1)
-        return $sformatf("gain beat of row %0d accepted in cycle %0d beyond the row limit (fetch side at row %0d or earlier)",
-                         row_number, cycle, admitted_row_limit);
+      limit = row_limit(0);
+      if (!first && row_number > limit)
+        late_message = $sformatf("gain beat of row %0d accepted in cycle %0d beyond the row limit (row %0d at most, %s)",
+                                 row_number, cycle, limit,
+                                 (served_early != null) ? "frame served" : "no frame served");
       current_gain.entry[ingest_row * current_gain.nbx + ingest_column] = data[37:0];
       ingest_column++;
       if (ingest_column == current_gain.nbx) begin
@@ -412,10 +479,20 @@ package bic_model_pkg;
         if (frame_gain.row_done[r] < 0 || frame_gain.row_done[r] > cycle - DEADLINE) begin
           frame_served = 0;
           set_flag(FLAG_GAIN_UNDERRUN, cycle);
+          stop_serving(1);
           return;
         end
       end
-      if (by + 1 + frame_gain.v0 > admitted_row_limit) admitted_row_limit = by + 1 + frame_gain.v0;
+    endfunction
+
+    // Move the row limit with the lines of a served frame
+    function void advance_rows(int y);
+      int nby;
+      nby = frame_config.height / 16;
+      if (served_late != null && y % 16 == 0) served_row_late = y / 16;
+      if (served_early == null || (y + 1) % 16 != 0) return;
+      if ((y + 1) / 16 >= nby) stop_serving(0);
+      else served_row_early = (y + 1) / 16;
     endfunction
 
     // Binding at line 0
@@ -431,10 +508,16 @@ package bic_model_pkg;
       g.bound = 1;
       frame_gain = g;
       if (g.nbx != frame_config.width / 16 || g.nby != frame_config.height / 16) begin
+        g.used_early = 1;
+        g.used_late = 1;
         set_flag(FLAG_GAIN_UNDERRUN, cycle);
         return;
       end
       frame_served = 1;
+      served_early = g;
+      served_late = g;
+      served_row_early = 0;
+      served_row_late = 0;
     endfunction
 
     // Window gains of one pixel
@@ -475,6 +558,8 @@ package bic_model_pkg;
       set_flag(FLAG_GEOMETRY, cycle);
       frame_good = 0;
       frame_served = 0;
+      stop_serving(0);
+      served_late = null;
     endfunction
 
     // Valid input pixel
@@ -500,6 +585,7 @@ package bic_model_pkg;
           active_valid = 1;
           request_live = 0;
           pipeline_take_cycle = cycle;
+          settle_until = cycle + SETTLE_CYCLES;
           commits_completed++;
           if (!request.enable) begin
             ingest_enable = 0;
@@ -508,6 +594,7 @@ package bic_model_pkg;
         end
 
         bad_start = frame_seen && frame_checked && !frame_complete;
+        stop_serving(1);
         frame_seen = 1;
         frame_checked = active_valid;
         frame_config = active;
@@ -547,10 +634,16 @@ package bic_model_pkg;
         width = frame_config.width;
         if (frame_good && eol && frame_x != width - 1) geometry_error(cycle);
         if (frame_good && !eol && frame_x == width - 1) geometry_error(cycle);
-        if (eol && !frame_complete && frame_y + 1 == frame_config.height) frame_complete = 1;
+        if (eol && !frame_complete && frame_y + 1 == frame_config.height) begin
+          frame_complete = 1;
+          stop_serving(1);
+        end
 
         // fetch deadline of each line
-        if (frame_served && frame_good && frame_x == 0) fetch_line(cycle, frame_y);
+        if (frame_served && frame_good && frame_x == 0) begin
+          advance_rows(frame_y);
+          fetch_line(cycle, frame_y);
+        end
 
         // compensate
         if (frame_good && frame_served && frame_config.enable) begin

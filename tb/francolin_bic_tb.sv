@@ -172,8 +172,19 @@ module francolin_bic_tb;
   function automatic void fail(string message);
     if (failed) return;
     failed = 1;
+    if (fault_count > 0) $display("%0d port faults before it, the first: %s", fault_count, first_fault);
     $display("BENCH FAIL: %s (time %0.3f ns, pixel cycle %0d)", message, $realtime, cycle);
     $finish;
+  endfunction
+
+  // Record a port fault that leaves the model intact and go on, so that later checks still run
+  string first_fault;
+  int fault_count;
+
+  function automatic void fail_later(string message);
+    if (fault_count == 0) first_fault = $sformatf("%s (time %0.3f ns, pixel cycle %0d)", message, $realtime, cycle);
+    if (fault_count < 20) $display("BENCH FAULT: %s (pixel cycle %0d)", message, cycle);
+    fault_count++;
   endfunction
 
   // clocks
@@ -235,6 +246,7 @@ module francolin_bic_tb;
   pix_item_t pixel_queue[$];
   gain_item_t gain_queue[$];
   int pixel_gap_count;
+  int sof_hold_count;
   bit junk_inputs;
   int gain_gap_percent;
   int stress_ready_percent;
@@ -255,7 +267,6 @@ module francolin_bic_tb;
   longint first_output_cycle;
   longint last_output_cycle;
   longint latency_max;
-  longint line_start_cycle[$];
   real power_from_ns;
   real power_to_ns;
   longint power_to_cycle;
@@ -265,6 +276,13 @@ module francolin_bic_tb;
   longint watch_cycle;
   longint pix_reset_at;
   int pix_reset_at_length;
+  bit hold_markers_known;
+  bit hold_data_known;
+  int admit_streak;
+  bit refused_previous;
+  string refused_text;
+  longint ready_checks;
+  real take_time_ns;
 
   initial begin
     cycle = 0;
@@ -274,7 +292,15 @@ module francolin_bic_tb;
     watch_cycle = -1;
     pix_reset_at = 0;
     pix_reset_at_length = 0;
+    fault_count = 0;
+    hold_markers_known = 0;
+    hold_data_known = 0;
+    admit_streak = 0;
+    refused_previous = 0;
+    ready_checks = 0;
+    take_time_ns = 0.0;
     pixel_gap_count = 0;
+    sof_hold_count = 0;
     random_start = 0;
     junk_inputs = 1;
     gain_gap_percent = 0;
@@ -316,11 +342,12 @@ module francolin_bic_tb;
     end
     if (!reset_seen) return;
 
-    // outputs low through reset
-    if (in_reset && in_reset_previous) begin
+    // Check reset values from the first edge in reset through the first cycle after it
+    if (in_reset_previous) begin
       if (pix_out_valid !== 1'b0) fail("pix_out_valid not low in pixel-domain reset");
       if (stress_valid !== 1'b0) fail("stress_valid not low in pixel-domain reset");
       if (gain_ready !== 1'b0) fail("gain_ready not low in pixel-domain reset");
+      if (pix_out_sof !== 1'b0 || pix_out_eol !== 1'b0) fail("pix_out_sof or pix_out_eol not 0 after a pixel-domain reset");
     end
     if (checking && !in_reset) begin
       if ($isunknown(pix_out_valid) || $isunknown(stress_valid) || $isunknown(gain_ready))
@@ -351,20 +378,34 @@ module francolin_bic_tb;
         fail($sformatf("output pixel in cycle %0d with no pixel on the input in cycle %0d", cycle, cycle - LATENCY));
       end
 
-      // outputs hold while invalid
-      if (!in_reset && !in_reset_previous && pix_out_valid === 1'b0 && out_hold_known &&
-          {pix_out_sof, pix_out_eol, pix_out_data} !== out_hold_previous)
-        fail("pix_out_data or markers changed in a cycle without an output pixel");
+      // Check that data and markers hold while invalid
+      if (pix_out_valid === 1'b0) begin
+        if (!in_reset_previous && hold_markers_known && {pix_out_sof, pix_out_eol} !== out_hold_previous[31:30])
+          fail("pix_out_sof or pix_out_eol changed in a cycle without an output pixel");
+        if (hold_data_known && pix_out_data !== out_hold_previous[29:0])
+          fail("pix_out_data changed in a cycle without an output pixel");
+      end
+
+      // Data may load once more at the first reset edge, then holds like the markers
       out_hold_previous = {pix_out_sof, pix_out_eol, pix_out_data};
-      out_hold_known = !in_reset;
+      hold_markers_known = 1;
+      hold_data_known = !(in_reset && !in_reset_previous);
     end
 
     // stress stream
     if (checking) begin
       model.stress_cycle(cycle);
-      if (!in_reset && !in_reset_previous && stress_pending_previous) begin
+      if (!in_reset_previous && stress_pending_previous) begin
         if (stress_valid !== 1'b1 || stress_data !== stress_data_previous)
           fail("stress beat withdrawn or changed before it was accepted");
+      end
+      if (stress_valid === 1'b1) begin
+        if (model.expected_stress.size() == 0)
+          fail($sformatf("stress beat %h offered in cycle %0d with none in the FIFO", stress_data, cycle));
+        else if (stress_data !== model.expected_stress[0])
+          fail($sformatf("stress beat offered in cycle %0d is %h, expected %h (block row %0d column %0d)", cycle,
+                         stress_data, model.expected_stress[0], model.expected_stress[0][61:55],
+                         model.expected_stress[0][54:47]));
       end
       if (stress_valid === 1'b1 && stress_ready === 1'b1) begin
         message = model.stress_beat(cycle, stress_data);
@@ -380,16 +421,32 @@ module francolin_bic_tb;
         checking = 1;
       end
       in_reset_previous = 1;
+      admit_streak = 0;
+      refused_previous = 0;
       return;
     end
     if (in_reset_previous) reset_release_cycle = cycle;
     in_reset_previous = 0;
     if (!checking) return;
 
+    // Check gain_ready against the ingest state of the previous cycle
+    if ((model.ingest_state == bic_model::INGEST_CLOSED || (model.opened_by_request && cycle < model.request_cycle + 2)) &&
+        gain_ready !== 1'b0)
+      fail($sformatf("gain_ready high in cycle %0d before a commit request reached ingest", cycle));
+    if (refused_previous && gain_ready !== 1'b0)
+      fail_later($sformatf("gain_ready high in cycle %0d with the next beat beyond the row limit (%s)", cycle,
+                           refused_text));
+    if (admit_streak > 6) begin
+      ready_checks++;
+      if (gain_ready !== 1'b1) fail_later($sformatf("gain_ready low in cycle %0d with the next beat admitted", cycle));
+    end
+
     // gain stream
     if (gain_valid === 1'b1 && gain_ready === 1'b1) begin
-      message = model.gain_beat(cycle, gain_data);
+      string late_message;
+      message = model.gain_beat(cycle, gain_data, late_message);
       if (message != "") fail(message);
+      if (late_message != "") fail_later(late_message);
       gain_accept_cycle.push_back(cycle);
       if (gain_data === watch_data) watch_cycle = cycle;
       if (gain_accept_cycle.size() > 4) void'(gain_accept_cycle.pop_front());
@@ -398,14 +455,24 @@ module francolin_bic_tb;
     // pixel input
     if (pix_in_valid === 1'b1) begin
       model.pixel(cycle, pix_in_data, pix_in_guide, pix_in_sof, pix_in_eol);
-      if (pix_in_eol === 1'b1) line_start_cycle.push_back(cycle + 1);
+      if (model.pipeline_take_cycle == cycle) take_time_ns = $realtime;
     end
+
+    // Count the cycles in which the next beat has stayed admitted
+    if (model.next_admitted() && cycle > model.settle_until) admit_streak++;
+    else admit_streak = 0;
+    refused_previous = model.next_refused();
+    if (refused_previous) refused_text = model.limit_text();
   endfunction
 
   // Drive the inputs of the next pixel cycle
   function automatic void drive_cycle();
     bit reset_next;
     bit accepted;
+    bit pixel_due;
+    bit sof_next;
+    bit hold_pixel;
+    bit start_blocked;
 
     // random start
     if (random_start) begin
@@ -444,12 +511,22 @@ module francolin_bic_tb;
       gain_queue.delete();
       gain_flush_request = 0;
     end
+
+    // Keep a start beat out of a start-of-frame cycle, and out of the cycles in which a commit request crosses.
+    // A waiting start beat holds the start of frame back for at most three cycles, because its ready may
+    // only come with that frame.
+    pixel_due = pixel_queue.size() > 0 &&
+                ((pixel_queue[0].at > 0) ? (cycle + 1 >= pixel_queue[0].at) : (pixel_gap_count >= pixel_queue[0].gap));
+    sof_next = pixel_due && pixel_queue[0].sof;
+    start_blocked = sof_next || (model != null && cycle + 1 < model.request_cycle + 6);
+    hold_pixel = 0;
     if (reset_next) begin
       gain_valid <= 1'b0;
     end else if (gain_valid === 1'b1 && !accepted && gain_queue.size() > 0) begin
       gain_valid <= 1'b1;
       gain_data <= gain_queue[0].data;
-    end else if (gain_queue.size() > 0 && cycle + 1 >= gain_queue[0].at &&
+      hold_pixel = sof_next && gain_queue[0].data[63] && sof_hold_count < 3;
+    end else if (gain_queue.size() > 0 && cycle + 1 >= gain_queue[0].at && !(gain_queue[0].data[63] && start_blocked) &&
                  (gain_gap_percent == 0 || $urandom_range(99) >= gain_gap_percent)) begin
       gain_valid <= 1'b1;
       gain_data <= gain_queue[0].data;
@@ -463,8 +540,8 @@ module francolin_bic_tb;
     else stress_ready <= ($urandom_range(99) < stress_ready_percent);
 
     // pixels
-    if (pixel_queue.size() > 0 &&
-        ((pixel_queue[0].at > 0) ? (cycle + 1 >= pixel_queue[0].at) : (pixel_gap_count >= pixel_queue[0].gap))) begin
+    sof_hold_count = hold_pixel ? sof_hold_count + 1 : 0;
+    if (pixel_due && !hold_pixel) begin
       pix_item_t item;
       item = pixel_queue.pop_front();
       pix_in_valid <= 1'b1;
@@ -560,16 +637,24 @@ module francolin_bic_tb;
     hwdata = '0;
   end
 
-  // Check the slave's response signals
+  // Check the slave's response signals in every fabric cycle
+  bit taken_previous;
+
   always @(posedge fab_clk) begin
     if (fab_rst_n === 1'b1 && checking) begin
       if ($isunknown(hreadyout) || $isunknown(hresp)) fail("unknown hreadyout or hresp");
       if (hreadyout === 1'b0 && hresp !== 1'b1) fail("hreadyout low without an ERROR response");
       if (hready_previous === 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b1))
         fail("ERROR response not completed in its second cycle");
+      if (!taken_previous && hready_previous !== 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        fail("hreadyout low or hresp high outside a data phase");
+      if (hresp === 1'b1 && hreadyout === 1'b1 && hready_previous !== 1'b0)
+        fail("ERROR response without its first cycle");
+      taken_previous = (hsel_at_dut === 1'b1 && htrans_at_dut[1] === 1'b1 && hreadyout === 1'b1);
       hready_previous = hreadyout;
     end else begin
       hready_previous = 1'b1;
+      taken_previous = 0;
     end
   end
 
@@ -659,6 +744,15 @@ module francolin_bic_tb;
     return shadow_value(addr) != 32'hffff_ffff;
   endfunction
 
+  // Size that a FRAME_WIDTH or FRAME_HEIGHT write stores
+  function automatic int frame_size(logic [31:0] data, int high);
+    int value;
+    value = int'({data[11:4], 4'b0000});
+    if (value < 64) return 64;
+    if (value > high) return high;
+    return value;
+  endfunction
+
   // Follow an accepted write in the shadows and the model
   function automatic void note_transfer(int index);
     logic [11:0] addr;
@@ -670,8 +764,8 @@ module francolin_bic_tb;
       shadow.enable = data[0];
       shadow.stress_en = data[1];
     end
-    if (addr == ADDR_WIDTH) shadow.width = int'(data[11:0]);
-    if (addr == ADDR_HEIGHT) shadow.height = int'(data[11:0]);
+    if (addr == ADDR_WIDTH) shadow.width = frame_size(data, 3072);
+    if (addr == ADDR_HEIGHT) shadow.height = frame_size(data, 1920);
     if (addr >= ADDR_PWL_R && addr < ADDR_PWL_R + 132) shadow.pwl[0][(addr - ADDR_PWL_R) >> 2] = int'(data[13:0]);
     if (addr >= ADDR_PWL_G && addr < ADDR_PWL_G + 132) shadow.pwl[1][(addr - ADDR_PWL_G) >> 2] = int'(data[13:0]);
     if (addr >= ADDR_PWL_B && addr < ADDR_PWL_B + 132) shadow.pwl[2][(addr - ADDR_PWL_B) >> 2] = int'(data[13:0]);
@@ -770,7 +864,7 @@ module francolin_bic_tb;
       ahb_execute();
       for (int k = 0; k < transfer_count; k++) begin
         check_response(k, EXPECT_OK, "shadow read");
-        if (transfer_rdata[k] !== shadow_value(transfer_addr[k]) && !trace)
+        if (transfer_rdata[k] !== shadow_value(transfer_addr[k]))
           fail($sformatf("register 0x%03h reads %h, expected %h", transfer_addr[k], transfer_rdata[k],
                          shadow_value(transfer_addr[k])));
       end
@@ -790,20 +884,31 @@ module francolin_bic_tb;
     commit(EXPECT_OK, accepted);
   endtask
 
-  // Wait for COMMIT_PENDING to fall after the model's takes
-  task automatic wait_commit_done(int limit_fab_cycles = 2000);
+  // Poll COMMIT_PENDING until it falls, at most 5 fabric cycles after the model's takes
+  task automatic wait_commit_done();
     logic [3:0] status;
-    longint start;
-    start = fab_cycle;
+    real seen_ns;
     forever begin
       read_status(status);
-      if (!status[0]) begin
-        if (model.request_live) fail("COMMIT_PENDING fell before the pipeline took its copy");
+
+      // The read returns the state of one fabric cycle before its data phase ends
+      seen_ns = $realtime - fab_period_ns;
+      if (model.request_live) begin
+        if (!status[0]) fail("COMMIT_PENDING fell before the pipeline took its copy");
+      end else if (!status[0]) begin
         if (!status[1]) fail("ACTIVE_VALID is 0 after a commit completed");
         break;
+      end else if (seen_ns > take_time_ns + 5.0 * fab_period_ns + 0.5) begin
+        fail($sformatf("COMMIT_PENDING still 1 %0.1f ns after the copies were taken in pixel cycle %0d",
+                       seen_ns - take_time_ns, model.pipeline_take_cycle));
       end
-      if (fab_cycle - start > limit_fab_cycles) fail("COMMIT_PENDING did not fall");
     end
+  endtask
+
+  // Let rows 0 and 1 in, with the deadline margin before the next start of frame
+  task automatic wait_rows_in(int left);
+    wait_gain_queue(left);
+    wait_cycles(4);
   endtask
 
   // Compare the ERROR flags with the model
@@ -1060,11 +1165,6 @@ module francolin_bic_tb;
     cfg = make_config(width, 64, 1, 1, 1);
     configure(cfg, 0);
     wait_cycles(8);
-    if (trace) begin
-      logic [3:0] status;
-      read_status(status);
-      $display("trace status %b", status);
-    end
     queue_gain_rows(width / 16, 0, 1);
     wait_gains_sent(2000);
     wait_cycles(4);
@@ -1272,7 +1372,7 @@ module francolin_bic_tb;
     wait_cycles(8);
     queue_gain_frame(192, 64);
     wait_pixels_sent();
-    wait_gain_queue(12 * 4 - 24);
+    wait_rows_in(12 * 4 - 24);
     queue_frame(192, 64, PATTERN_RANDOM, 90, 0, 3);
     wait_commit_done();
     expected += 192 * 64;
@@ -1287,6 +1387,7 @@ module francolin_bic_tb;
     wait_cycles(8);
     queue_gain_frame(64, 96);
     queue_gain_frame(64, 96);
+    wait_rows_in(gain_queue.size() - 8);
     queue_frame(64, 96, PATTERN_RANDOM, 50);
     queue_frame(64, 96, PATTERN_FULL);
     wait_commit_done();
@@ -1432,7 +1533,7 @@ module francolin_bic_tb;
     queue_gain_frame(64, 64);
     queue_gain_rows(4, 1, 1);
     queue_gain_frame(64, 64);
-    wait_gain_queue(16 + 4 + 8);
+    wait_rows_in(16 + 4 + 8);
     queue_frame(64, 64, PATTERN_RANDOM, 70);
     queue_frame(64, 64, PATTERN_FULL, 100, 0);
     wait_commit_done();
@@ -1464,7 +1565,7 @@ module francolin_bic_tb;
       recover(cfg);
       expected = model.pixels_compensated;
       queue_gain_frame(64, 64);
-      wait_gain_queue(8);
+      wait_rows_in(8);
       queue_faulty_frame(64, 64, kind, (kind == 3) ? 40 : 50);
       if (kind == 3) queue_frame(64, 64, PATTERN_FULL);
       drain(40000);
@@ -1486,11 +1587,17 @@ module francolin_bic_tb;
     logic [11:0] bad_addrs[$];
     logic [31:0] widths[$];
     logic [31:0] heights[$];
-    widths = '{0, 16, 48, 3088, 4080, 100, 65, 4095};
-    heights = '{0, 32, 48, 1936, 2048, 72, 1921};
-    foreach (widths[k]) write(ADDR_WIDTH, widths[k], EXPECT_ERROR);
-    foreach (heights[k]) write(ADDR_HEIGHT, heights[k], EXPECT_ERROR);
-    check_shadows();
+    // Check that sizes keep whole blocks within their range
+    widths = '{0, 16, 48, 3088, 4080, 100, 65, 4095, 32'h0001_0400, 1000};
+    heights = '{0, 32, 48, 1936, 2048, 72, 1921, 32'hffff_f0a0, 1900};
+    foreach (widths[k]) begin
+      write(ADDR_WIDTH, widths[k]);
+      check_shadows();
+    end
+    foreach (heights[k]) begin
+      write(ADDR_HEIGHT, heights[k]);
+      check_shadows();
+    end
     write(ADDR_WIDTH, 3072);
     write(ADDR_HEIGHT, 1920);
     write(ADDR_WIDTH, 64);
@@ -1548,6 +1655,23 @@ module francolin_bic_tb;
     check_response(1, EXPECT_ERROR, "ERROR write while a clear is in flight");
     ahb_unlock();
     check_flags("after a refused clear");
+
+    // a write of 0 to ERROR still starts a clear
+    ahb_lock();
+    queue_transfer(1, ADDR_ERROR, 32'h0);
+    queue_transfer(1, ADDR_ERROR, 32'hf);
+    ahb_execute();
+    check_response(0, EXPECT_OK, "ERROR write of 0");
+    check_response(1, EXPECT_ERROR, "ERROR write while a clear of 0 is in flight");
+    ahb_unlock();
+    wait_fab(12);
+    check_flags("after a clear of 0");
+
+    // writes of STATUS and POSITION are ignored
+    write(ADDR_STATUS, 32'hffff_ffff);
+    write(ADDR_POSITION, 32'hffff_ffff);
+    ahb_read(ADDR_STATUS, data);
+    if (data !== 32'h2) fail($sformatf("STATUS reads %h after a write to it", data));
     $display("errors: refused writes answered with ERROR");
   endtask
 
@@ -1601,7 +1725,7 @@ module francolin_bic_tb;
       commit_cycle = cycle;
       if (traffic) begin
         queue_gain_rows(4, 0, 1, commit_cycle + 8);
-        queue_lines(64, 0, 1, PATTERN_FULL, 100, 0, commit_cycle + 16);
+        queue_lines(64, 0, 1, PATTERN_FULL, 100, 0, commit_cycle + 48);
       end
       repeat (offset) @(posedge fab_clk);
       fab_rst_n <= 1'b0;
@@ -1675,7 +1799,7 @@ module francolin_bic_tb;
     // traffic for the commit, if it was held back
     if (early) begin
       queue_gain_rows(4, 0, 1, cycle + 4);
-      queue_lines(64, 0, 1, PATTERN_FULL, 100, 0, cycle + 12);
+      queue_lines(64, 0, 1, PATTERN_FULL, 100, 0, cycle + 48);
     end
     wait_pixels_sent();
     drain(1000);
@@ -1737,23 +1861,25 @@ module francolin_bic_tb;
     stress_hold_low = 0;
     $display("resets: pixel reset in mid-row at cycle %0d", cycle);
 
-    // COMMIT in the first fabric cycle after the pixel reset
-    write(ADDR_COMMIT, 1, EXPECT_ERROR);
-    wait_pix_reset_seen(4'b0000);
-    wait_pixels_sent();
-    queue_lines(64, 0, 3, PATTERN_FULL);
-    wait_pixels_sent();
-    wait_cycles(30);
-    if (gain_queue.size() != 2 + 4 + 16) fail("gain beats accepted after a pixel reset without a commit");
+    // COMMIT in the first fabric cycle after the pixel reset, taken or refused while PIX_RESET is still seen
+    commit(EXPECT_ANY, accepted);
+    wait_pix_reset_seen({3'b000, accepted});
+    if (!accepted) begin
+      wait_pixels_sent();
+      queue_lines(64, 0, 3, PATTERN_FULL);
+      wait_pixels_sent();
+      wait_cycles(30);
+      if (gain_queue.size() != 2 + 4 + 16) fail("gain beats accepted after a pixel reset without a commit");
 
-    // commit again: ingest discards up to the start beat
-    commit_ok();
+      // commit again: ingest discards up to the start beat
+      commit_ok();
+    end
     wait_cycles(8);
-    wait_gain_queue(8);
+    wait_rows_in(8);
+    expected = model.pixels_compensated;
     start = cycle + 20;
     queue_frame(64, 64, PATTERN_RANDOM, 70, start);
     wait_commit_done();
-    expected = model.pixels_compensated;
     while (model.frame_y < 30) @(cycle_event);
 
     // fabric reset alone in mid-traffic
@@ -1771,7 +1897,7 @@ module francolin_bic_tb;
 
     // both resets together in mid-traffic
     queue_gain_frame(64, 64);
-    wait_gain_queue(8);
+    wait_rows_in(8);
     queue_frame(64, 64, PATTERN_RANDOM, 90);
     while (model.frame_y < 40) @(cycle_event);
     fork
@@ -1825,7 +1951,7 @@ module francolin_bic_tb;
     commit_ok();
     wait_cycles(8);
     queue_gain_frame(64, 64);
-    wait_gain_queue(8);
+    wait_rows_in(8);
     expected = model.pixels_compensated;
     queue_frame(64, 64, PATTERN_RANDOM, 80);
     wait_commit_done();
@@ -1865,7 +1991,10 @@ module francolin_bic_tb;
       end
       if (cfg.enable) begin
         queue_gain_frame(cfg.width, cfg.height);
-        if (!back_to_back) wait_gain_queue(gain_queue.size() - cfg.width / 8);
+        if (!back_to_back) begin
+          wait_gain_queue(gain_queue.size() - cfg.width / 8);
+          if ($urandom_range(3) != 0) wait_cycles(4);
+        end
       end
       pattern = $urandom_range(2);
       queue_frame(cfg.width, cfg.height, pattern, 30 + $urandom_range(70), 0, $urandom_range(1) ? 0 : $urandom_range(40));
@@ -1922,6 +2051,11 @@ module francolin_bic_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("ports: gain_ready checked high in %0d cycles", ready_checks);
+    if (fault_count > 0) begin
+      failed = 1;
+      $display("BENCH FAIL: %0d port faults, the first: %s", fault_count, first_fault);
+    end
     if (!failed) $display("BENCH PASS");
     $finish;
   end

@@ -397,6 +397,7 @@ package bic_model_pkg;
       bit first;
       int row_number;
       int limit;
+      int limit_before;
       beats_accepted++;
       late_message = "";
       if (ingest_state == INGEST_CLOSED)
@@ -405,6 +406,7 @@ package bic_model_pkg;
         return $sformatf("gain beat accepted in cycle %0d, before the commit request of cycle %0d can have crossed",
                          cycle, request_cycle);
       first = data[63];
+      limit_before = row_limit(0);
 
       // take the ingest copy
       if (first && request_live && request.enable && !ingest_took) begin
@@ -449,6 +451,9 @@ package bic_model_pkg;
       // A start beat may be taken beyond the limit and held
       row_number = current_gain.v0 + ingest_row;
       limit = row_limit(0);
+
+      // Allow the limit a few cycles to move to a start beat that was held beyond it
+      if (first && row_number > limit_before) settle_until = cycle + SETTLE_CYCLES;
       if (!first && row_number > limit)
         late_message = $sformatf("gain beat of row %0d accepted in cycle %0d beyond the row limit (row %0d at most, %s)",
                                  row_number, cycle, limit,

@@ -365,8 +365,8 @@ module francolin_bic_tb;
           fail($sformatf("no output pixel in cycle %0d for the input of cycle %0d (x %0d, y %0d)", cycle,
                          cycle - LATENCY, expected.x, expected.y));
         if (pix_out_data !== expected.data || pix_out_sof !== expected.sof || pix_out_eol !== expected.eol)
-          fail($sformatf({"output pixel mismatch in cycle %0d (input cycle %0d, x %0d, y %0d, compensated %0d):",
-                          " data %h sof %b eol %b, expected data %h sof %b eol %b"}, cycle, cycle - LATENCY,
+          fail($sformatf("output pixel mismatch in cycle %0d (input cycle %0d, x %0d, y %0d, compensated %0d): data %h sof %b eol %b, expected data %h sof %b eol %b",
+                         cycle, cycle - LATENCY,
                          expected.x, expected.y, expected.compensated, pix_out_data, pix_out_sof, pix_out_eol,
                          expected.data, expected.sof, expected.eol));
         outputs_seen++;
@@ -1545,12 +1545,18 @@ module francolin_bic_tb;
     clear_flags();
     $display("errors: missing start beat discarded");
 
-    // gain frame restarted in the middle of a frame
-    queue_gain_rows(4, 0, 2);
+    // gain frame restarted in the middle of a frame, its start beat held beyond the row limit
+    queue_gain_rows(4, 0, 3);
+    void'(gain_queue.pop_back());
+    void'(gain_queue.pop_back());
     start = cycle + 200;
     queue_frame(64, 64, PATTERN_FULL, 100, start);
     wait_until_cycle(start + 20 * 64);
+    if (gain_queue.size() != 0) fail("first two beats of row 3 not accepted by line 20");
     queue_gain_frame(64, 64);
+    wait_until_cycle(start + 21 * 64);
+    if (gain_queue.size() != 15 || !model.next_refused())
+      fail("restart beat not taken and held beyond the row limit in line 20");
     queue_frame(64, 64, PATTERN_RANDOM, 80, start + 4096 + 300);
     drain(40000);
     wait_gains_sent(100);
@@ -1559,6 +1565,21 @@ module francolin_bic_tb;
     expect_flags(4'b0101, "gain frame restart");
     clear_flags();
     $display("errors: gain frame restart mid-frame");
+
+    // gain frame restarted before its pixel frame starts, so the frame binds the newer one
+    queue_gain_rows(4, 0, 1);
+    void'(gain_queue.pop_back());
+    void'(gain_queue.pop_back());
+    queue_gain_frame(64, 64);
+    wait_rows_in(8);
+    queue_frame(64, 64, PATTERN_RANDOM, 80);
+    drain(40000);
+    wait_gains_sent(100);
+    expected += 4096;
+    expect_compensated(expected, "gain frame restart before its frame");
+    expect_flags(4'b0100, "gain frame restart before its frame");
+    clear_flags();
+    $display("errors: frame bound to a gain frame that restarted before it");
 
     // every kind of geometry fault
     for (int kind = 1; kind <= 4; kind++) begin
@@ -1698,6 +1719,25 @@ module francolin_bic_tb;
     write_error = transfer_error[0];
     read_data = transfer_rdata[1];
     if (transfer_error[1]) fail("read in the second cycle after a fabric reset got an ERROR response");
+    ahb_unlock();
+  endtask
+
+  // Release the fabric reset and read one register in the first cycle after it
+  task automatic fab_reset_then_read(logic [11:0] addr, output logic [31:0] read_data);
+    fab_in_reset = 1;
+    while (ahb_busy) @(posedge fab_clk);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    fab_rst_n <= 1'b0;
+    repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    ahb_busy = 1;
+    fab_in_reset = 0;
+    transfer_count = 0;
+    queue_transfer(0, addr, 0);
+    ahb_execute(1);
+    check_response(0, EXPECT_OK, "read in the first cycle after a fabric reset");
+    read_data = transfer_rdata[0];
     ahb_unlock();
   endtask
 
@@ -1889,6 +1929,11 @@ module francolin_bic_tb;
     wait_fab(6);
     read_status(status);
     if (status != 4'b0010) fail($sformatf("STATUS reads %b after a fabric reset, expected 0010", status));
+
+    // POSITION reads its reset value in the first transfer after a fabric reset
+    while (model.frame_y < 45) @(cycle_event);
+    fab_reset_then_read(ADDR_POSITION, data);
+    if (data !== 32'h0) fail($sformatf("POSITION reads %h in the first transfer after a fabric reset, expected 0", data));
     drain(20000);
     wait_gains_sent(100);
     expect_compensated(expected + 4096, "frame across a fabric reset");

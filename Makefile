@@ -24,13 +24,19 @@ COMMON := flow/platform.tcl flow/common.tcl
 SDC := constraints/francolin_bic_func.sdc constraints/francolin_bic_shift.sdc constraints/francolin_bic_common.sdc
 OPENROAD_RUN = $(OPENROAD) -no_splash -exit
 
-.PHONY: synth floorplan power global place ci-flow check-floorplan test-floorplan-check clean-flow FORCE
+.PHONY: synth floorplan power global place cts route finish eco final gds views ci-flow check-floorplan test-floorplan-check clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 power: $(BUILD)/3_power.odb
 global: $(BUILD)/4_global.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/8_finish.odb
+eco: $(BUILD)/9_eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # Redo a stage only when the content of its inputs changes: each stamp holds their hash and is
 # rewritten only when that hash moves, so a rebuilt but equal input leaves later stages alone.
@@ -55,6 +61,27 @@ $(STAMPS)/global.hash: $(BUILD)/3_power.odb $(BUILD)/1_synth_sync.txt flow/4_glo
 $(STAMPS)/place.hash: $(BUILD)/4_global.odb flow/5_place.tcl $(COMMON) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 
+# Stages after placement read both corners and share the stage reports
+LATE := $(COMMON) flow/corners.tcl flow/pins.tcl
+
+$(STAMPS)/cts.hash: $(BUILD)/5_place.odb flow/6_cts.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(STAMPS)/route.hash: $(BUILD)/6_cts.odb flow/7_route.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(STAMPS)/finish.hash: $(BUILD)/7_route.odb flow/8_finish.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(STAMPS)/eco.hash: $(BUILD)/8_finish.odb $(BUILD)/8_finish_slow.spef $(BUILD)/8_finish_fast.spef flow/9_eco.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(STAMPS)/final.hash: $(BUILD)/9_eco.odb flow/8_finish.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(STAMPS)/gds.hash: $(BUILD)/final.def $(BUILD)/klayout.lyt FORCE
+	$(call content_stamp,$(KLAYOUT) -v)
+
 $(BUILD)/1_synth.v $(BUILD)/1_synth_sync.txt &: $(STAMPS)/synth.hash
 	$(YOSYS) -c flow/1_synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
 	$(OPENROAD_RUN) flow/1_synth_report.tcl > $(BUILD)/1_synth_report.log 2>&1 || { tail -20 $(BUILD)/1_synth_report.log; exit 1; }
@@ -74,6 +101,66 @@ $(BUILD)/4_global.odb: $(STAMPS)/global.hash
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD_RUN) flow/5_place.tcl > $(BUILD)/5_place.log 2>&1 || { tail -20 $(BUILD)/5_place.log; exit 1; }
 	@grep -h '^PLACE' $(BUILD)/5_place.log
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD_RUN) flow/6_cts.tcl > $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
+	@grep -h '^CTS' $(BUILD)/6_cts.log
+
+$(BUILD)/7_route.odb: $(STAMPS)/route.hash
+	$(OPENROAD_RUN) flow/7_route.tcl > $(BUILD)/7_route.log 2>&1 || { tail -20 $(BUILD)/7_route.log; exit 1; }
+	@grep -h '^GLOBAL_ROUTE\|^ROUTE' $(BUILD)/7_route.log
+
+$(BUILD)/8_finish.odb $(BUILD)/8_finish_slow.spef $(BUILD)/8_finish_fast.spef &: $(STAMPS)/finish.hash
+	FINISH_SOURCE=7_route FINISH_TARGET=8_finish $(OPENROAD_RUN) flow/8_finish.tcl > $(BUILD)/8_finish.log 2>&1 || { tail -20 $(BUILD)/8_finish.log; exit 1; }
+	@grep -h '^FINISH' $(BUILD)/8_finish.log
+
+$(BUILD)/9_eco.odb: $(STAMPS)/eco.hash
+	$(OPENROAD_RUN) flow/9_eco.tcl > $(BUILD)/9_eco.log 2>&1 || { tail -20 $(BUILD)/9_eco.log; exit 1; }
+	@grep -h '^ECO' $(BUILD)/9_eco.log
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef &: $(STAMPS)/final.hash
+	FINISH_SOURCE=9_eco FINISH_TARGET=final $(OPENROAD_RUN) flow/8_finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
+	@grep -h '^FINISH' $(BUILD)/final.log
+
+# Stream the GDS with the platform's layer map. The LEF paths in the technology file count from
+# the DEF's folder, so it is written beside the DEF, and the SRAMs, which have no layout, stay empty.
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TOP := $(shell jq -r .top $(DESIGN) 2>/dev/null)
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/final.gds: $(STAMPS)/gds.hash
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/final_gds.log; exit 1; }
+	@grep -h 'ERROR\|WARN' $(BUILD)/final_gds.log || true
+
+# Hand-off views, each Liberty view from a session with its own corner alone
+VIEWS := $(BUILD)/views
+VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef flow/views.tcl $(LATE) $(SDC)
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib &: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=slow $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || { tail -20 $(BUILD)/views_slow.log; exit 1; }
+
+$(VIEWS)/$(TOP)_fast.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=fast $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || { tail -20 $(BUILD)/views_fast.log; exit 1; }
+
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(BUILD)/final.gds $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
+	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(VIEWS)/
+	cp $(SDC) $(VIEWS)/
+	@ls $(VIEWS)
 
 # Flow checks for every landing, through global placement
 ci-flow: $(BUILD)/4_global.odb
@@ -100,7 +187,7 @@ clean-flow:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/francolin_bic.toml
 
-.PHONY: bench early ci
+.PHONY: bench early ci signoff
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
@@ -123,3 +210,9 @@ own-checks:
 
 test-own-checks:
 	scripts/test_checks.sh
+
+# Every stage from a clean checkout through the ECO and the GDS, then the whole sign-off
+signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	$(MAKE) own-checks CHECK_DB=$(BUILD)/final.odb
+	$(MAKE) test-own-checks

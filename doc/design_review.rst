@@ -65,22 +65,22 @@ Limits, errors and mode changes
      - After a pixel reset alone, ingest restarted at row 0 while the controller went on mid-row, and every later frame kept the offset.
      - high
      - After a pixel reset, and after a GAIN_FRAME error, ingest discards beats up to one with bit 63 set.
-     - reset runs (pixel reset in mid-row, then a frame checked bit-exactly)
+     - ``resets`` (pixel reset in mid-row, then a frame checked bit-exactly)
    * - E3
      - Ingest needs the geometry before the start-of-frame pixel brings the committed copy.
      - high
      - Ingest takes its copy at the first gain beat with bit 63 after the request, the pipeline at the first start of frame after that, and COMMIT_PENDING falls when both are taken.
-     - ``frames``, reset runs
+     - ``frames``, ``resets``
    * - E4
      - With a two-flop reset synchronizer, a write in the first cycle after fab_rst_n rose was lost with an OKAY response.
      - high
      - Both resets are released synchronously by the chip's reset controller and used directly as synchronous resets.
-     - reset runs (AHB write and read, pixel and gain beat in the first cycle after each reset)
+     - ``resets`` (AHB write and read, pixel and gain beat in the first cycle after each reset)
    * - E5
      - A second COMMIT toggled the request back, and a COMMIT during a pixel reset was answered OKAY and lost.
      - high
      - A four-phase handshake, and COMMIT (like every shadow write) gets ERROR while a commit is pending or the pixel domain is in reset; STATUS.ACTIVE_VALID shows whether the active copy is valid.
-     - ``frames`` (COMMIT twice in one blanking), reset runs (COMMIT during and right after a pixel reset)
+     - ``frames`` (COMMIT twice in one blanking), ``resets`` (COMMIT during and right after a pixel reset)
 
 Budgets
 -------
@@ -136,12 +136,12 @@ Second reading
      - After a pixel reset, gain_ready stays low until a commit completes, but the commit waits for a gain beat, so it never completes; and a commit with ENABLE 0 waits for gains that the controller does not send.
      - high
      - A commit request opens ingest, which discards up to bit 63; a commit with ENABLE 0 is taken at the next start of frame without a gain beat.
-     - reset runs and ``frames`` (commit after reset with no gain stream; ENABLE 0 with stress enabled)
+     - ``resets`` and ``frames`` (commit after reset with no gain stream; ENABLE 0 with stress enabled)
    * - C2
      - A fabric reset during a commit left ingest and pipeline with different geometry, and a start of frame just after the reset could copy cleared shadows.
      - high
      - Shadows are not reset; the pixel side completes a commit that it has received, and STATUS.BUSY refuses shadow writes until it has.
-     - reset runs (fabric reset in each cycle of a commit transfer)
+     - ``resets`` (fabric reset in each cycle of a commit transfer)
    * - C3
      - A gain frame restarted mid-frame overwrote the banks being read.
      - high

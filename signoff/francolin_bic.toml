@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # functional and scan shift modes
 [[mode]]

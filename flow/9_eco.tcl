@@ -1,0 +1,88 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] corners.tcl]
+
+read_corner_views {slow fast}
+read_db $build/8_finish.odb
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_flow_rc
+apply_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Time on the extracted wires, each corner from its own file
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/8_finish_$corner.spef
+}
+report_stage 9_eco_start ECO_START
+
+# Return each signal net's pins and their places, to find the nets that the repair touched
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set found {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend found [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $found]
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set before [net_pins]
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed [$inst getName] [[$inst getMaster] getName] }
+}
+
+# Repair slew, setup and hold on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+
+# Lock the cells that kept their size, so that legalization moves only new and resized ones
+set locked {}
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Unroute the nets whose pins changed or moved, then route them again
+set after [net_pins]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "ECO: $touched nets to route again"
+if {[catch {global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt} message]} {
+  fail "incremental global route: $message"
+}
+detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $build/9_eco_drc.rpt]} {
+  set handle [open $build/9_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "ECO $violations detailed route violations"
+global_connect
+
+estimate_parasitics -global_routing
+report_stage 9_eco ECO
+save_stage 9_eco

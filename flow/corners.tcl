@@ -1,0 +1,68 @@
+# Corners and stage reports after placement
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/pins.tcl
+
+# Skip the timing groups that the fast and slow views of a few excluded cells name differently
+suppress_message STA 1111
+
+# Read each named corner as a scene of its own, so that repair sees setup at one and hold at the other
+proc read_corner_views {corners} {
+  global tech_lef cell_lefs macro_lefs macro_libs platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [cell_libs $corner] $macro_libs] { read_liberty -corner $corner $lib }
+  }
+}
+
+# Worst and total negative slack in ps at one corner, max for setup and min for hold
+proc corner_slack {corner side} {
+  set scene [sta::find_scene $corner]
+  return [list [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
+
+# Write a stage's path and limit reports, setup at the slow corner and hold at the fast one
+proc report_stage {stage label} {
+  global build tap_cell
+  report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/${stage}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_electrical.rpt
+  report_clock_skew > $build/${stage}_skew.rpt
+
+  # Count cells without taps and fill, and take utilization over the L as the floorplan does
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getName] eq $tap_cell || [$master isFiller] || [string match DECAP* [$master getName]]} continue
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
+  lassign [notch_corner] notch_x notch_y
+  set core [$block getCoreArea]
+  set l_area [expr {([$core dx] * [$core dy] - ([$core xMax] - $notch_x) * double([$core yMax] - $notch_y)) / ($dbu * $dbu)}]
+  puts [format "%s %d cells, %.1f um2 of cells, utilization over the L %.1f%%, SLVT %.1f%%" $label $cells $cell_area \
+    [expr {100 * ($cell_area + $macro_area) / $l_area}] [expr {100.0 * $slvt / $cells}]]
+  lassign [corner_slack slow max] setup setup_total
+  lassign [corner_slack fast min] hold hold_total
+  puts [format "%s setup %.1f ps, TNS %.1f ps at the slow corner; hold %.1f ps, TNS %.1f ps at the fast corner" \
+    $label $setup $setup_total $hold $hold_total]
+  puts [format "%s slew %d, capacitance %d, fanout %d violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}

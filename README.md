@@ -6,15 +6,17 @@ It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 
 
 ![Placement of the trial netlist](runs/trial_netlist_place.png)
 
-**Status: not signed off.** The design has been taken through placement at 941 ps.
-Clock tree, routing, GDS and a whole sign-off run have not been done yet, and several bench runs still fail (see below and `signoff/pending`).
+**Status: not signed off.** The RTL passes its self-checking bench bit-exactly (eight runs), with coverage and mutants passing in sign-off, and the design has been placed at 941 ps with -6.4 ps of worst setup slack.
+The clock tree and global routing have been run once (run record, First route); detailed routing, GDS and a whole sign-off run have not been completed, and no figure of the table below comes from a routed layout.
+Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock (pix_clk, SS, 5% OCV, 28 ps uncertainty) | 941 ps | worst setup slack -6.4 ps after placement, estimated wires, ideal clocks | trial netlist (`runs/trial_netlist.rst`) |
-| Latency, port to port | at most 20 cycles, fixed | 13 cycles for every pixel | bench `+test=workload` |
+| Clock after the tree and global routing | 941 ps, hold at FF | setup -101.5 ps at SS, hold +5.5 ps at FF, 0 overflow (estimates; macros typical-only) | first route (`runs/first_route.rst`) |
+| Latency, port to port | at most 20 cycles, fixed | 13 cycles, checked on every pixel of every run | bench, all runs |
 | Pixel rate at full load | 849.3 Mpixel/s | 850.17 Mpixel/s | bench `+test=workload` |
 | Cells | about 50,000 | 52,722 at synthesis (TAPS 4), 57,741 after scan and repair | `runs/taps_trial.rst`, trial netlist |
 | Utilization over the L | 54% at the start | 54.0% at the floorplan (box 204.12 x 136.08 um) | trial netlist |
@@ -23,7 +25,15 @@ Clock tree, routing, GDS and a whole sign-off run have not been done yet, and se
 | Idle power / full load | at most 15% | not measured yet | |
 | Partial-load power / full load | at most 55% | not measured yet | |
 | Static IR drop per rail | at most 3% | not measured yet | |
-| Multiplier operands on invalid cycles | no toggle | stage registers load only on valid; no check yet | |
+| Multiplier operands on invalid cycles | no toggle | every multiplier operand comes from a register that loads only with its valid bit (RTL); no simulation check yet | |
+
+## Known limitations
+
+- The worst setup paths after the clock tree start at ports and end at clock gates, which are clocked about 300 ps ahead of the registers' mean arrival: `pix_rst_n` into the enable of the stress unit's coarse clock gate (-101.5 ps), and `gain_data[63]` into an ingest gate enable and the row count (-63.9 ps). Both are set by the RTL and need a registered copy of the input; the RTL is not changed yet.
+- In the cycle in which `pix_rst_n` first falls, the registered `gain_ready` can still be high, so a gain beat completed in that cycle is dropped by the reset. The bench drops `gain_valid` with the reset.
+- Two mutants survive because they change nothing that the specification fixes at the ports (a stress block-row register on a block end that cannot differ, and a table write enable that matters only with the clock gates held open in test mode).
+- No simulation check yet shows that multiplier operands hold still on invalid cycles; the RTL loads every operand register only with its valid bit.
+- The SRAM macros have a typical-only timing view, timed with a 10% derate, so slack on paths through them is an estimate.
 
 ## Layout of the repository
 

@@ -112,7 +112,7 @@ module bic_status (
     case (clear_state)
       CLEAR_IDLE: begin
         if (fab_clear_request)
-          clear_next = clear_ack_seen ? CLEAR_WAIT : CLEAR_REQUEST;
+          clear_next = clear_state_t'(clear_ack_seen ? CLEAR_WAIT : CLEAR_REQUEST);
       end
       CLEAR_WAIT: begin
         if (!clear_ack_seen)

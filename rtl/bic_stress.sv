@@ -34,6 +34,7 @@ module bic_stress (
 
   logic unit_clk;
   logic unit_busy;
+  logic reset_seen;
 
   logic [KNOT_BITS-1:0] knot [CHANNELS][KNOTS];
 
@@ -96,9 +97,16 @@ module bic_stress (
   logic [33:0]          bank1_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Open the gate from a registered copy of the reset. The gate is clocked well
+  // ahead of the port registers, so pix_rst_n straight from its port misses the
+  // gate's setup; a reset lasts 12 cycles or more, so the unit still sees it.
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+  end
+
   // Gate the unit while nothing is in flight
   assign s1_go = p1_valid & p1_stress_en;
-  assign unit_busy = !rst_n | take_p0 | s1_go | s2_valid | s3_valid | s4_end | s5_end | s6_write | s6_push;
+  assign unit_busy = reset_seen | take_p0 | s1_go | s2_valid | s3_valid | s4_end | s5_end | s6_write | s6_push;
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -163,7 +171,8 @@ module bic_stress (
 
   always_ff @(posedge unit_clk) begin
     if (s2_valid) begin
-      s3_weight <= s2_weight;
+      for (int c = 0; c < CHANNELS; c++)
+        s3_weight[c] <= s2_weight[c];
       s3_first  <= s2_first;
       s3_last   <= s2_last;
       s3_oy     <= s2_oy;
@@ -180,12 +189,14 @@ module bic_stress (
 
   always_ff @(posedge unit_clk) begin
     if (s3_valid)
-      line_acc <= line_next;
+      for (int c = 0; c < CHANNELS; c++)
+        line_acc[c] <= line_next[c];
   end
 
   always_ff @(posedge unit_clk) begin
     if (s3_valid && s3_last)
-      line_sum <= line_next;
+      for (int c = 0; c < CHANNELS; c++)
+        line_sum[c] <= line_next[c];
   end
 
   always_ff @(posedge unit_clk) begin
@@ -272,7 +283,8 @@ module bic_stress (
 
   always_ff @(posedge unit_clk) begin
     if (s5_end) begin
-      s6_sum <= entry_sum;
+      for (int c = 0; c < CHANNELS; c++)
+        s6_sum[c] <= entry_sum[c];
       s6_bx  <= s5_bx;
       s6_by  <= s5_by;
     end

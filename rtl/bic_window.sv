@@ -30,7 +30,8 @@ module bic_window (
 
   // Select each window row from its bank
   for (genvar i = 0; i < 3; i++) begin : g_column
-    assign column[i] = bank_data[load_select[i]][37:0];
+    wire [63:0] bank_word = bank_data[load_select[i]];
+    assign column[i] = bank_word[37:0];
   end
 
   // Column buffer
@@ -57,8 +58,8 @@ module bic_window (
   assign take = stage_step[4][2] | stage_step[4][1];
 
   // Mean window, used in P2
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
+  for (genvar i = 0; i < 3; i++) begin : g_row
+    always_ff @(posedge clk) begin
       if (step_start) begin
         p2_mean[i][0] <= left[i][37:30];
         p2_mean[i][1] <= left[i][37:30];
@@ -73,8 +74,8 @@ module bic_window (
   end
 
   // Gain window, used in P5
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
+  for (genvar i = 0; i < 3; i++) begin : g_row_gain
+    always_ff @(posedge clk) begin
       if (stage_step[4][2]) begin
         p5_gain[i][0] <= left[i][29:0];
         p5_gain[i][1] <= left[i][29:0];

@@ -59,6 +59,7 @@ The stress unit's coarse gate takes ``pix_rst_n`` into its enable, and the gain 
 After the tree, ``stress_ready`` into the stress FIFO's 64 output registers (-65.6 ps) was the third group, and repair at global route closed it.
 These paths are set by the RTL, so the fix belongs there: a registered copy of the reset for the gate enable, and a register on ``gain_data[63]`` ahead of the ingest logic, each remove a path.
 A later clock on the stress unit's gate (useful skew) is the alternative that leaves the RTL alone.
+The RTL now gives the stress unit's gate a registered copy of the reset; that change has passed the bench, coverage and mutants but has not been taken through the tree.
 
 ============================  ======  ==========  =========  ==========  ========  ============
 Stage                         Cells   Util. (L)   WNS (ps)   TNS (ps)    Hold      Overflow

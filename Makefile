@@ -199,13 +199,15 @@ early: $(BUILD)/4_global.odb
 # checks; the early sign-off on the placed database; the floorplan check on a bad input
 ci: bench ci-flow early test-floorplan-check
 
-# The project's own checks: four-state reset simulation, clock gating and SLVT
-# shares on the placed or final database, and each check on its bad input
+# The project's own checks: four-state reset simulation, multiplier operands on
+# invalid cycles, clock gating and SLVT shares on the placed or final database,
+# and each check on its bad input
 .PHONY: own-checks test-own-checks
 CHECK_DB ?= $(BUILD)/5_place.odb
 
 own-checks:
 	scripts/xprop_reset.sh
+	scripts/operand_check.sh
 	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) scripts/gating_vt.tcl
 
 test-own-checks:

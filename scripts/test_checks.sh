@@ -32,6 +32,9 @@ expect_failure gating_ungated '^GATING FAIL: .* (below 92%|above 28%)' \
   env CHECK_DB="$project/tests/cases/gating_ungated.v" CHECK_TOP=gating_ungated \
   openroad -no_splash -exit "$project/scripts/gating_vt.tcl"
 
+expect_failure operand_port '^OPERAND FAIL: [0-9]+ runs' \
+  env OPERAND_DIR="$work/operand_port" "$project/scripts/operand_check.sh" "$project/tests/cases/operand_port_bind.sv"
+
 if [ $failures -gt 0 ]; then
   echo "TEST FAIL: $failures checks missed their bad input"
   exit 1

@@ -25,14 +25,13 @@ Open items stand in `signoff/pending`.
 | Idle power / full load | at most 15% | not measured yet | |
 | Partial-load power / full load | at most 55% | not measured yet | |
 | Static IR drop per rail | at most 3% | not measured yet | |
-| Multiplier operands on invalid cycles | no toggle | every multiplier operand comes from a register that loads only with its valid bit (RTL); no simulation check yet | |
+| Multiplier operands on invalid cycles | no toggle | no operand of any multiplier changed without a valid pixel in its stage | `scripts/operand_check.sh` on the workload, partial and random runs |
 
 ## Known limitations
 
 - The worst setup paths after the clock tree start at ports and end at clock gates, which are clocked about 300 ps ahead of the registers' mean arrival: `pix_rst_n` into the enable of the stress unit's coarse clock gate (-101.5 ps), and `gain_data[63]` into an ingest gate enable and the row count (-63.9 ps). Both are set by the RTL. Since that run the stress unit's gate takes a registered copy of the reset, which the bench, coverage and mutants pass but which has not been through the tree yet; `gain_data[63]` is not changed yet.
 - In the cycle in which `pix_rst_n` first falls, the registered `gain_ready` can still be high, so a gain beat completed in that cycle is dropped by the reset. The bench drops `gain_valid` with the reset.
 - Two mutants survive because they change nothing that the specification fixes at the ports (a stress block-row register on a block end that cannot differ, and a table write enable that matters only with the clock gates held open in test mode).
-- No simulation check yet shows that multiplier operands hold still on invalid cycles; the RTL loads every operand register only with its valid bit.
 - The SRAM macros have a typical-only timing view, timed with a 10% derate, so slack on paths through them is an estimate.
 
 ## Layout of the repository

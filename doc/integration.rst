@@ -3,14 +3,14 @@ Integration notes
 
 These notes are for placing ``francolin_bic`` in the display driver.
 The block is hardened flat on ASAP7 and handed over as GDS, a LEF abstract, Liberty timing views at the slow and fast corners, the scan-inserted netlist, parasitics and the constraints by mode.
-``make views`` builds them under ``build/views/`` from a clean checkout.
+``make views`` builds them under ``build/flow/views/`` from a clean checkout; they have not yet been built from a routed layout.
 
 Outline and abstract
 --------------------
 
 The block is a 3:2 box whose north-east 30% (the east 45% of the width and the north two thirds of the height) is left to the stream decompressor.
 The abstract claims only the L.
-Its outline is the L, given as an OVERLAP obstruction, and its routing-layer obstructions lie only inside the L, so you can place the decompressor's cells, pins, wires and straps in the notch.
+Its outline is the L, given as an OVERLAP obstruction (ASAP7's technology LEF leaves the OVERLAP layer commented out, so a chip-level tool needs a technology LEF that defines it), and its routing-layer obstructions lie only inside the L, so you can place the decompressor's cells, pins, wires and straps in the notch.
 The notch's placement and routing blockages are part of the block's own database only.
 
 Signals use M1 to M7.
@@ -63,4 +63,5 @@ Scan
 
 In shift mode ``scan_en`` is 1, ``test_mode`` is 1 and both clocks run at 5 ns.
 Chains 0 to 5 hold ``pix_clk`` flops and chains 6 and 7 ``fab_clk`` flops, each at most about 1,200 flops long.
-Scan flops on ASAP7 give only an inverted output, so a chain inverts the pattern at every stage; the scan shift simulation in ``make signoff`` shows the expected pattern at each output.
+Scan flops on ASAP7 give only an inverted output, so a chain inverts the pattern at every stage.
+No scan shift simulation through the chains has been run yet.

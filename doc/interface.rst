@@ -146,6 +146,7 @@ Event during a clear in flight                    the flag shows once the clear 
 Fetch read and ingest write on one bank           cannot happen (specification, Gain frames and banks)
 Gain beat with the row limit reached              ``gain_ready`` low; the beat waits
 Gain beat in the first cycle after pixel reset    not accepted: ``gain_ready`` is low until a commit request arrives
+Gain beat in the cycle pix_rst_n first falls      may be accepted, because ``gain_ready`` is a register; the reset drops it
 Pixel in the first cycle after pixel reset        taken, passed unchanged (no frame has started)
 AHB transfer in the first cycle after fab reset   taken
 Read right after a write to the same address      returns the written value

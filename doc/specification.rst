@@ -376,17 +376,17 @@ The core is sized for 54% utilization, taken as cell area plus macro area over t
 
 The figures of the trial-netlist run (run records, Trial netlist) give the derivation:
 
-=====================================  ===================
-Quantity                               Value
-=====================================  ===================
-cell area after scan replacement       6,650.5 um2
-macro area (2 x 8.93 x 42, 4 x 16.72 x 42)  3,559.1 um2
-L at 54%                               18,907 um2
-box (L / 0.7, 3:2)                     204.12 x 136.08 um
-notch                                  91.9 x 90.7 um
-west column                            111.2 x 89.6 um
-south band                             44.3 um tall
-=====================================  ===================
+============================================  ====================
+Quantity                                      Value
+============================================  ====================
+cell area after scan replacement              6,650.5 um2
+macro area (2 x 8.93 x 42, 4 x 16.72 x 42)    3,559.1 um2
+L at 54%                                      18,907 um2
+box (L / 0.7, 3:2)                            204.12 x 136.08 um
+notch                                         91.9 x 90.7 um
+west column                                   111.2 x 89.6 um
+south band                                    44.3 um tall
+============================================  ====================
 
 The data flows west to east along the south band.
 Pixels enter on the west edge in the band and leave on the east edge below the notch.

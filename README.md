@@ -25,6 +25,7 @@ Open items stand in `signoff/pending`.
 | Idle power / full load | at most 15% | not measured yet | |
 | Partial-load power / full load | at most 55% | not measured yet | |
 | Static IR drop per rail | at most 3% | not measured yet | |
+| Control outputs after reset | never unknown | none unknown in 500 pixel and 200 fabric cycles after both resets, zero and random inputs | `scripts/xprop_reset.sh` (Icarus) |
 | Multiplier operands on invalid cycles | no toggle | no operand of any multiplier changed without a valid pixel in its stage | `scripts/operand_check.sh` on the workload, partial and random runs |
 
 ## Known limitations
@@ -56,4 +57,8 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/francolin_bic.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies, floorplan and scan targets), `signoff run --early` on the placed database, and shows that the floorplan check fails on a damaged layout.
 
-Stages of the flow are separate make targets (`synth`, `floorplan`, `power`, `global`, `place`), each saving a database under `build/flow/`; a stage is redone only when the content of its inputs changes.
+On this machine `make ci` took 14 minutes with `THREADS=4`.
+`make own-checks` runs the project's own checks (four-state reset simulation, multiplier operands, clock-gate and SLVT shares), and `make test-own-checks` shows each of them failing on its bad input.
+`make signoff` rebuilds everything through the GDS and runs the whole sign-off and the own checks; it has not yet been run to its end.
+
+Stages of the flow are separate make targets (`synth`, `floorplan`, `power`, `global`, `place`, `cts`, `route`, `finish`, `eco`, `final`, `gds`, `views`), each saving a database under `build/flow/`; a stage is redone only when the content of its inputs changes.

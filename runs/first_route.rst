@@ -78,5 +78,11 @@ What failed or went unchecked
 -----------------------------
 
 The first routing run stopped at detailed routing after 20 minutes of repair, because this OpenROAD release rejects ``-bottom_routing_layer`` on ``detailed_route`` (``DRT-0509``); the layers now come from ``set_routing_layers`` alone.
-Detailed routing, the ECO, fill, extraction and sign-off had not finished when this record was written, so the DRC count, the extracted slack and the sign-off verdict are not in it.
+Detailed routing reached 70% of its first iteration in about 11 minutes, with 6,066 violations open and 17.5 GB of memory, and then stopped when the session that ran it ended; it was not restarted::
+
+    Completing 60% with 6066 violations.
+    elapsed time = 00:10:03, memory = 16295.77 (MB).
+    Completing 70% with 6066 violations.
+
+The ECO, fill, extraction, GDS and sign-off therefore did not run, and the DRC count, the extracted slack and the sign-off verdict are not in this record.
 Port skew at the registers and the clock-pin slew at the typical corner, which sign-off checks, were not measured in the flow.

@@ -24,7 +24,7 @@ COMMON := flow/platform.tcl flow/common.tcl
 SDC := constraints/francolin_bic_func.sdc constraints/francolin_bic_shift.sdc constraints/francolin_bic_common.sdc
 OPENROAD_RUN = $(OPENROAD) -no_splash -exit
 
-.PHONY: synth floorplan power global place cts route finish eco final gds views ci-flow check-floorplan test-floorplan-check clean-flow FORCE
+.PHONY: synth floorplan power global place cts groute route finish eco final gds views ci-flow check-floorplan test-floorplan-check clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -32,6 +32,7 @@ power: $(BUILD)/3_power.odb
 global: $(BUILD)/4_global.odb
 place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/7_route.odb
 finish: $(BUILD)/8_finish.odb
 eco: $(BUILD)/9_eco.odb
@@ -64,10 +65,13 @@ $(STAMPS)/place.hash: $(BUILD)/4_global.odb flow/5_place.tcl $(COMMON) $(SDC) FO
 # Stages after placement read both corners and share the stage reports
 LATE := $(COMMON) flow/corners.tcl flow/pins.tcl
 
-$(STAMPS)/cts.hash: $(BUILD)/5_place.odb flow/6_cts.tcl $(LATE) $(SDC) FORCE
+$(STAMPS)/cts.hash: $(BUILD)/5_place.odb flow/6_cts.tcl flow/clock_align.tcl $(LATE) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 
-$(STAMPS)/route.hash: $(BUILD)/6_cts.odb flow/7_route.tcl $(LATE) $(SDC) FORCE
+$(STAMPS)/groute.hash: $(BUILD)/6_cts.odb flow/7_groute.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(STAMPS)/route.hash: $(BUILD)/7_groute.odb $(BUILD)/7_groute.guide flow/7_route.tcl $(LATE) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 
 $(STAMPS)/finish.hash: $(BUILD)/7_route.odb flow/8_finish.tcl $(LATE) $(SDC) FORCE
@@ -106,9 +110,13 @@ $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD_RUN) flow/6_cts.tcl > $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
 	@grep -h '^CTS' $(BUILD)/6_cts.log
 
+$(BUILD)/7_groute.odb $(BUILD)/7_groute.guide &: $(STAMPS)/groute.hash
+	$(OPENROAD_RUN) flow/7_groute.tcl > $(BUILD)/7_groute.log 2>&1 || { tail -20 $(BUILD)/7_groute.log; exit 1; }
+	@grep -h '^GLOBAL_ROUTE\|^ROUTE' $(BUILD)/7_groute.log
+
 $(BUILD)/7_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD_RUN) flow/7_route.tcl > $(BUILD)/7_route.log 2>&1 || { tail -20 $(BUILD)/7_route.log; exit 1; }
-	@grep -h '^GLOBAL_ROUTE\|^ROUTE' $(BUILD)/7_route.log
+	@grep -h '^ROUTE' $(BUILD)/7_route.log
 
 $(BUILD)/8_finish.odb $(BUILD)/8_finish_slow.spef $(BUILD)/8_finish_fast.spef &: $(STAMPS)/finish.hash
 	FINISH_SOURCE=7_route FINISH_TARGET=8_finish $(OPENROAD_RUN) flow/8_finish.tcl > $(BUILD)/8_finish.log 2>&1 || { tail -20 $(BUILD)/8_finish.log; exit 1; }
@@ -214,7 +222,11 @@ test-own-checks:
 	scripts/test_checks.sh
 
 # Every stage from a clean checkout through the ECO and the GDS, then the whole sign-off
+# runs every check even when an earlier one fails, and fails at the end if any did
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
-	$(MAKE) own-checks CHECK_DB=$(BUILD)/final.odb
-	$(MAKE) test-own-checks
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
+	$(MAKE) own-checks CHECK_DB=$(BUILD)/final.odb || failed="$$failed own-checks"; \
+	$(MAKE) test-own-checks || failed="$$failed test-own-checks"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET PASS"

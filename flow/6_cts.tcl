@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/clock_align.tcl
 
 read_corner_views {slow fast}
 read_db $build/5_place.odb
@@ -31,52 +32,22 @@ set clock_buffers [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_ta
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_$primary_tag \
   -sink_clustering_enable -repair_clock_nets
 
-# Return the tree nets below a clock net, through tree buffers but not through gates
-proc tree_nets {net_name} {
-  set found {}
-  set nets [list [[ord::get_db_block] findNet $net_name]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return $found
-}
-
-# Return a net's driving pin, or "" for a port
-proc net_driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-proc center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Time the tree as built
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hang each SRAM clock pin on a nearby tree net that arrives ahead of the registers' mean. The early clock
-# gives the read path, the longest from each macro, some of the cycle, and its inputs hold.
+# Hang each SRAM clock pin, through a buffer of its own beside the pin, on a nearby tree net that arrives
+# ahead of the registers' mean. The early clock gives the read path, the longest from each macro, some of the
+# cycle, and its inputs hold. The buffer keeps the pin's 25 fF off the tree wire, whose slew would break the limit.
 set sram_lead_ps 80
+set sram_buffer_ps 20
+set sram_buffer BUFx12_ASAP7_75t_$primary_tag
 set reach_um 40
 set mean [mean_clock_arrival pix_clk slow]
 dict for {name net_name} $macro_clocks {
   set pin [[$block findInst $name] findITerm clk]
   lassign [center $pin] pin_x pin_y
-  set target [expr {$mean - $sram_lead_ps}]
+  set target [expr {$mean - $sram_lead_ps - $sram_buffer_ps}]
   set best ""
   set best_cost 1e12
   foreach net [tree_nets $net_name] {
@@ -84,7 +55,8 @@ dict for {name net_name} $macro_clocks {
     if {$driver eq ""} continue
     lassign [center $driver] x y
     set distance [expr {hypot($x - $pin_x, $y - $pin_y) / $dbu}]
-    set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    set arrival [pin_arrival $driver]
+    if {$arrival eq ""} continue
     set cost [expr {abs($arrival - $target) + ($distance > $reach_um ? 1000 + $distance : 0)}]
     if {$cost < $best_cost} {
       set best $net
@@ -98,10 +70,29 @@ dict for {name net_name} $macro_clocks {
   puts [format "CTS: %s clock on %s, driver %.1f um away at %.1f ps, register mean %.1f ps" \
     $name [$best getName] $best_distance $best_arrival $mean]
 }
+estimate_parasitics -placement
+dict for {name net_name} $macro_clocks {
+  lassign [center [[$block findInst $name] findITerm clk]] pin_x pin_y
+  insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/clk] \
+    -location [list [expr {($pin_x - 3 * $dbu) / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+}
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_constraints
+
+# Report the registers behind the ports against their clock's mean arrival, which the port budgets count from
+estimate_parasitics -placement
+set block_ports [lmap bterm [$block getBTerms] {$bterm getName}]
+proc ports_matching {names patterns} {
+  set found {}
+  foreach pattern $patterns { lappend found {*}[lsearch -all -inline -glob $names $pattern] }
+  return $found
+}
+report_port_registers pix_clk [ports_matching $block_ports {pix_in_* gain_valid gain_data* stress_ready pix_rst_n}] \
+  [ports_matching $block_ports {pix_out_* gain_ready stress_valid stress_data*}] 30
+report_port_registers fab_clk [ports_matching $block_ports {h* fab_rst_n}] [ports_matching $block_ports {h*}] 30
 
 # Free the test inputs, so that shift paths get hold repair too
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -118,7 +109,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair hold with margin for flat timing, and the SRAM pins' 50 ps of hold at every corner
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 50 -max_buffer_percent 20 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,14 +11,13 @@ set ::clock_tree_built 1
 read_constraints
 set_flow_rc
 
-# Fill every gap in the rows, around the taps, with fill of each threshold so that every implant meets its own
+# Fill what the ECO left open with plain filler, which holds no shapes beside the rails
 set fill_cells {}
 foreach vt $vt_flavors {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  foreach name {FILLER FILLERxp5} {
     lappend fill_cells ${name}_ASAP7_75t_[dict get $vt_tags $vt]
   }
 }
-remove_fillers
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -1,0 +1,53 @@
+# Global routing and repair on its wires
+
+source [file join [file dirname [info script]] corners.tcl]
+
+read_corner_views {slow fast}
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_flow_rc
+apply_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Route globally, and stop on any overflow, which global_route reports as an error
+if {[catch {global_route -congestion_report_file $build/7_route_congestion.rpt -verbose} message]} {
+  fail "global route: $message"
+}
+estimate_parasitics -global_routing
+report_stage 7_global_route GLOBAL_ROUTE
+
+# Repair what the routed wires changed, then route the moved nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 50 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 50 -max_buffer_percent 20 -verbose
+detailed_placement
+check_placement -verbose
+if {[catch {global_route -end_incremental -congestion_report_file $build/7_route_congestion_repair.rpt} message]} {
+  fail "incremental global route: $message"
+}
+
+# Fill the rows with decap and filler of each threshold before detailed routing, since decap
+# cells hold M1 shapes that routed wires would break spacing to
+set fill_cells {}
+foreach vt $vt_flavors {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_[dict get $vt_tags $vt]
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Repair antennas by the technology's rules, of which ASAP7 states none
+repair_antennas -iterations 5
+check_antennas -report_file $build/7_route_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage 7_groute ROUTE_REPAIRED
+write_guides $build/7_groute.guide
+save_stage 7_groute
+

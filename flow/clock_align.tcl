@@ -1,0 +1,138 @@
+# Clock tree helpers
+
+# Return the tree nets below a clock net, through tree buffers but not through gates
+proc tree_nets {net_name} {
+  set found {}
+  set nets [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+# Return a net's driving pin, or "" for a port
+proc net_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Return whether an instance holds state, so that a cone stops at it
+proc is_state_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 1 }
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]
+}
+
+# Return the registers that a port reaches, or is reached from, through logic alone
+proc port_registers {port_names direction} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set nets {}
+  foreach name $port_names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { fail "no port $name" }
+    lappend nets [$bterm getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set is_output [$iterm isOutputSignal]
+      if {$direction eq "in" && $is_output} continue
+      if {$direction eq "out" && !$is_output} continue
+      set inst [$iterm getInst]
+      if {[is_state_cell $inst]} {
+        if {![[$inst getMaster] isBlock]} { dict set found [$inst getName] $inst }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+        if {$direction eq "in" && [$other isOutputSignal]} { lappend nets [$other getNet] }
+        if {$direction eq "out" && [$other isInputSignal]} { lappend nets [$other getNet] }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Return an instance's clock input pin
+proc clock_iterm {inst} {
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+# Return a pin's clock arrival at the slow corner, midway between early and late as the port budgets
+# take it, or nothing for a pin that no clock reaches
+proc pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  sta::worst_slack_cmd max
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    return [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return ""
+}
+
+# Walk up a clock net through tree buffers to the net that a gate or the port drives
+proc branch_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return $net }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
+    set net [$input getNet]
+  }
+}
+
+# Report how far the registers behind the ports lie from their clock's mean arrival
+proc report_port_registers {clock ports_in ports_out tolerance_ps} {
+  set registers [lsort -unique [concat [port_registers $ports_in in] [port_registers $ports_out out]]]
+  set mean [mean_clock_arrival $clock slow]
+  set count 0
+  set outside 0
+  set worst 0.0
+  set worst_name ""
+  foreach inst $registers {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set iterm [clock_iterm $inst]
+    if {$iterm eq "" || [$iterm getNet] eq "NULL"} continue
+    set arrival [pin_arrival $iterm]
+    if {$arrival eq ""} continue
+    incr count
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) > $tolerance_ps} { incr outside }
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name [$inst getName]
+    }
+  }
+  puts [format "CTS: %s %d port registers, mean %.1f ps, %d beyond %.0f ps, worst %+.1f ps at %s" \
+    $clock $count $mean $outside $tolerance_ps $worst $worst_name]
+}

@@ -198,12 +198,12 @@ SIGNOFF_CONFIG := signoff/francolin_bic.toml
 .PHONY: bench early ci signoff
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 early: $(BUILD)/4_global.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/4_global.odb --out build/signoff-early
 
-# Every landing: lock, bench and mutants; the flow through global placement with its
+# Every landing: lock, bench, coverage and mutants; the flow through global placement with its
 # checks; the early sign-off on the placed database; the floorplan check on a bad input
 ci: bench ci-flow early test-floorplan-check
 

@@ -406,7 +406,15 @@ Clocking
 --------
 
 ``pix_clk`` enters on the west edge in the band and ``fab_clk`` on the south edge.
-The SRAM clock pins hang on the register tree rather than on a separate macro tree, and the port registers sit at one depth of the tree, so that port budgets count from one mean arrival.
+The SRAM clock pins hang on the register tree rather than on a separate macro tree, each through a buffer of its own placed beside the pin, about 80 ps ahead of the registers' mean arrival.
+The port registers are meant to sit near the registers' mean arrival, so that port budgets count from one mean; the clock tree stage reports how far each lies from it.
 Coarse unit gates (``clock_gate``) stop the stress path when it is idle and the fabric-domain tables between writes.
 Fine gates are inferred by synthesis from the load enable of every stage register.
 The trial synthesis put 95.3% of the flops behind a clock gate.
+
+RTL freeze
+----------
+
+The RTL, the SRAM wrappers and the models are frozen at commit ``cbcf862``, the last change to ``rtl/``.
+The outline is fixed with it: a box of 204.12 x 136.08 um (27,777 um2) with the notch given above.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it states that reason.

@@ -213,10 +213,34 @@ ci: bench ci-flow early test-floorplan-check
 .PHONY: own-checks test-own-checks
 CHECK_DB ?= $(BUILD)/5_place.odb
 
-own-checks:
+own-checks: xprop operands gating
+
+.PHONY: xprop operands gating clock-report
+xprop:
 	scripts/xprop_reset.sh
+
+operands:
 	scripts/operand_check.sh
+
+gating:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) scripts/gating_vt.tcl
+
+# Gate-level checks of a laid-out database: a pattern through every scan chain, and idle and
+# partial-load power against full load from the bench's runs on the netlist with its parasitics
+.PHONY: scan-shift power-ratios
+CHECK_SPEF ?= $(BUILD)/final_slow.spef
+
+scan-shift:
+	CHECK_DB=$(CHECK_DB) scripts/scan_shift.sh
+
+power-ratios:
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) scripts/power_ratios.sh
+
+# Clock tree figures of the final layout, one corner a session
+clock-report: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final_slow.spef CHECK_CORNER=slow $(OPENROAD_RUN) scripts/clock_report.tcl
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final_fast.spef CHECK_CORNER=fast $(OPENROAD_RUN) scripts/clock_report.tcl
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final_slow.spef CHECK_CORNER=typical $(OPENROAD_RUN) scripts/clock_report.tcl
 
 test-own-checks:
 	scripts/test_checks.sh
@@ -226,7 +250,8 @@ test-own-checks:
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	$(MAKE) own-checks CHECK_DB=$(BUILD)/final.odb || failed="$$failed own-checks"; \
+	$(MAKE) -k own-checks scan-shift power-ratios CHECK_DB=$(BUILD)/final.odb || failed="$$failed own-checks"; \
+	$(MAKE) clock-report || failed="$$failed clock-report"; \
 	$(MAKE) test-own-checks || failed="$$failed test-own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"

@@ -32,8 +32,40 @@ expect_failure gating_ungated '^GATING FAIL: .* (below 92%|above 28%)' \
   env CHECK_DB="$project/tests/cases/gating_ungated.v" CHECK_TOP=gating_ungated \
   openroad -no_splash -exit "$project/scripts/gating_vt.tcl"
 
+# Take one clock branch off a copy of the final database
+echo "TEST: clock_branch damage"
+if CHECK_DB="$project/build/flow/final.odb" DAMAGED_DB="$work/clock_branch.odb" \
+  openroad -no_splash -exit "$project/tests/cases/damage_clock_branch.tcl" > "$work/clock_branch_damage.log" 2>&1; then
+  expect_failure clock_branch '^CLOCK FAIL: [0-9]+ register clock pins are reached by no clock' \
+    env CHECK_DB="$work/clock_branch.odb" CHECK_SPEF="$project/build/flow/final_slow.spef" CHECK_CORNER=slow \
+    openroad -no_splash -exit "$project/scripts/clock_report.tcl"
+else
+  cat "$work/clock_branch_damage.log"
+  echo "TEST FAIL: clock_branch could not damage the final database"
+  failures=$((failures + 1))
+fi
+
 expect_failure operand_port '^OPERAND FAIL: [0-9]+ runs' \
   env OPERAND_DIR="$work/operand_port" "$project/scripts/operand_check.sh" "$project/tests/cases/operand_port_bind.sv"
+
+# Tie off the scan enable of one flop in a copy of the final database
+case_db=${CASE_DB:-$project/build/flow/final.odb}
+echo "TEST: scan_enable_tied damage"
+if CHECK_DB="$case_db" DAMAGED_DB="$work/scan_enable_tied.odb" \
+  openroad -no_splash -exit "$project/tests/cases/scan_enable_tied.tcl" > "$work/scan_enable_tied_damage.log" 2>&1; then
+  expect_failure scan_enable_tied '^SCAN FAIL: chain 2 on pix_clk, [0-9]+ flops: [1-9][0-9]* mismatches' \
+    env CHECK_DB="$work/scan_enable_tied.odb" SCAN_DIR="$work/scan_enable_tied" "$project/scripts/scan_shift.sh"
+else
+  cat "$work/scan_enable_tied_damage.log"
+  echo "TEST FAIL: scan_enable_tied could not damage the final database"
+  failures=$((failures + 1))
+fi
+
+# Run the workload in place of the idle run
+
+expect_failure power_idle_busy '^POWER FAIL: idle standard-cell power is [0-9.]+% of full load, above 15%' \
+  env CHECK_DB="$case_db" CHECK_SPEF="${CASE_SPEF:-$project/build/flow/final_slow.spef}" \
+  POWER_DIR="$work/power_idle_busy" POWER_IDLE_TEST=workload "$project/scripts/power_ratios.sh"
 
 if [ $failures -gt 0 ]; then
   echo "TEST FAIL: $failures checks missed their bad input"

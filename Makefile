@@ -247,7 +247,7 @@ test-own-checks:
 
 # Every stage from a clean checkout through the ECO and the GDS, then the whole sign-off
 # runs every check even when an earlier one fails, and fails at the end if any did
-signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v
+signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v views
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
 	$(MAKE) -k own-checks scan-shift power-ratios CHECK_DB=$(BUILD)/final.odb || failed="$$failed own-checks"; \

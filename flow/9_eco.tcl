@@ -45,6 +45,26 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+
+# Take hold buffers off the setup paths that still fail, then repair hold again with setup margin.
+# Hold repair at the tree had put some on a port net ahead of its fan-out, where they delay a gate
+# enable that needs no hold delay.
+set hold_buffers {}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set name [regsub {/[^/]+$} [get_full_name $pin] {}]
+    if {[string match hold* $name]} { lappend hold_buffers $name }
+  }
+}
+set hold_buffers [lsort -unique $hold_buffers]
+puts "ECO: [llength $hold_buffers] hold buffers on failing setup paths"
+if {[llength $hold_buffers]} {
+  remove_buffers {*}$hold_buffers
+  repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 5 -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
 
 # Lock the cells that kept their size, so that legalization moves only new and resized ones

@@ -245,13 +245,22 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.sp
 test-own-checks:
 	scripts/test_checks.sh
 
-# Every stage from a clean checkout through the ECO and the GDS, then the whole sign-off
-# runs every check even when an earlier one fails, and fails at the end if any did
+# Every stage from a clean checkout through the ECO and the GDS, then the whole sign-off and the own
+# checks side by side; every check runs even when another fails, and the target fails at the end if any did
+SIGNOFF_LOGS := build/signoff-logs
+
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v views
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	$(MAKE) -k own-checks scan-shift power-ratios CHECK_DB=$(BUILD)/final.odb || failed="$$failed own-checks"; \
-	$(MAKE) clock-report || failed="$$failed clock-report"; \
-	$(MAKE) test-own-checks || failed="$$failed test-own-checks"; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF: signoff run started, log in $(SIGNOFF_LOGS)/signoff.log"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & signoff_job=$$!; \
+	echo "SIGNOFF: own checks, clock report and checks on bad inputs, logs in $(SIGNOFF_LOGS)"; \
+	$(MAKE) -k own-checks scan-shift power-ratios CHECK_DB=$(BUILD)/final.odb > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || failed="$$failed own-checks"; \
+	$(MAKE) clock-report > $(SIGNOFF_LOGS)/clock-report.log 2>&1 || failed="$$failed clock-report"; \
+	$(MAKE) test-own-checks > $(SIGNOFF_LOGS)/test-own-checks.log 2>&1 || failed="$$failed test-own-checks"; \
+	echo "SIGNOFF: own checks done, waiting for signoff run"; \
+	wait $$signoff_job || failed="$$failed signoff"; \
+	grep -h -E '^(PASS|FAIL|ERROR|PENDING|SIGNOFF)' $(SIGNOFF_LOGS)/signoff.log; \
+	grep -h -E '(FAIL|PASS)' $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_LOGS)/clock-report.log $(SIGNOFF_LOGS)/test-own-checks.log; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"

@@ -24,6 +24,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 50 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 50 -max_buffer_percent 20 -verbose
+
+# Repair the hold misses that the setup margin left, where setup itself stays met
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $build/7_route_congestion_repair.rpt} message]} {

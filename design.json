@@ -45,6 +45,7 @@
       "+test=frames",
       "+test=errors",
       "+test=resets",
+      "+test=handshakes",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -614,14 +614,16 @@ module francolin_bic_tb;
   bit fab_in_reset;
   bit hready_previous;
   int transfer_count;
-  bit transfer_write[16];
-  logic [11:0] transfer_addr[16];
-  logic [31:0] transfer_wdata[16];
-  logic [2:0] transfer_size[16];
-  logic [31:0] transfer_rdata[16];
-  bit transfer_error[16];
-  longint transfer_cycle[16];
-  longint transfer_fab_cycle[16];
+  bit transfer_write[64];
+  logic [11:0] transfer_addr[64];
+  logic [31:0] transfer_wdata[64];
+  logic [2:0] transfer_size[64];
+  logic [31:0] transfer_rdata[64];
+  bit transfer_error[64];
+  longint transfer_cycle[64];
+  longint transfer_fab_cycle[64];
+  bit transfer_live[64];
+  real transfer_address_ns[64];
 
   initial begin
     ahb_busy = 0;
@@ -708,6 +710,54 @@ module francolin_bic_tb;
       end
       if (data_index < 0 && address_index >= transfer_count) break;
     end
+  endtask
+
+  // Write one address back to back, each address phase in the previous data phase, until some writes are taken.
+  // The model's commit state is recorded as each address phase is taken.
+  task automatic write_stream(logic [11:0] addr, logic [31:0] first_data, logic [31:0] later_data, int taken_target,
+                              int limit);
+    int address_index;
+    int data_index;
+    int taken;
+    ahb_lock();
+    queue_transfer(1, addr, first_data);
+    address_index = 0;
+    data_index = -1;
+    taken = 0;
+    @(posedge fab_clk);
+    drive_address(0);
+    forever begin
+      @(posedge fab_clk);
+
+      // Complete the data phase
+      if (data_index >= 0 && hreadyout === 1'b1) begin
+        transfer_rdata[data_index] = hrdata;
+        transfer_error[data_index] = (hresp === 1'b1);
+        transfer_cycle[data_index] = cycle;
+        transfer_fab_cycle[data_index] = fab_cycle;
+        note_transfer(data_index);
+        if (!transfer_error[data_index]) taken++;
+        data_index = -1;
+      end
+
+      // Take the next address phase and queue one more write
+      if (hreadyout === 1'b1) begin
+        if (address_index < transfer_count) begin
+          data_index = address_index;
+          address_index++;
+          transfer_live[data_index] = model.request_live;
+          transfer_address_ns[data_index] = $realtime;
+          hwdata <= transfer_wdata[data_index];
+        end
+        if (taken < taken_target && transfer_count < limit) queue_transfer(1, addr, later_data);
+        if (address_index < transfer_count) drive_address(address_index);
+        else drive_idle();
+      end
+      if (data_index < 0 && address_index >= transfer_count) break;
+    end
+    if (taken < taken_target)
+      fail($sformatf("%0d of %0d back-to-back writes of 0x%03h taken in %0d transfers", taken, taken_target, addr, limit));
+    ahb_unlock();
   endtask
 
   task automatic ahb_lock();
@@ -2056,6 +2106,187 @@ module francolin_bic_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Back-to-back handshakes and dropped frames
+  // ------------------------------------------------------------------
+
+  // Check each write of a COMMIT stream against the first commit's take
+  function automatic void check_commit_stream(real take_ns, output int second, output real after_take_ns);
+    second = -1;
+    after_take_ns = 0.0;
+    check_response(0, EXPECT_OK, "first COMMIT of a stream");
+    for (int k = 1; k < transfer_count; k++) begin
+      if (transfer_live[k]) begin
+        check_response(k, EXPECT_ERROR, "COMMIT while COMMIT_PENDING");
+      end else if (second < 0 && transfer_address_ns[k] > take_ns + 5.0 * fab_period_ns + 0.5) begin
+        check_response(k, EXPECT_OK, "COMMIT after COMMIT_PENDING fell");
+      end
+      if (second < 0 && !transfer_error[k]) begin
+        second = k;
+        after_take_ns = transfer_address_ns[k] - take_ns;
+      end
+    end
+    if (second < 0) fail("no second COMMIT taken in a stream");
+  endfunction
+
+  // Write COMMIT back to back until two are taken, the second as soon as COMMIT_PENDING falls
+  task automatic commit_stream(bic_config cfg, int round);
+    longint first_request;
+    longint second_request;
+    real take_ns;
+    real after_take_ns;
+    int second;
+    int expected;
+    expected = model.pixels_compensated;
+    write_shadows(cfg);
+    fork
+      write_stream(ADDR_COMMIT, 32'h1, 32'h1, 2, 64);
+
+      // traffic for the first commit, then for the second once its request is seen
+      begin
+        while (!model.request_live) @(cycle_event);
+        first_request = model.request_cycle;
+        if (cfg.enable) begin
+          queue_gain_frame(64, 64, first_request + 8);
+          queue_frame(64, 64, PATTERN_FULL, 100, first_request + 40);
+        end else begin
+          queue_frame(64, 64, PATTERN_RANDOM, 80, first_request + 16);
+        end
+        while (model.request_cycle == first_request) @(cycle_event);
+        second_request = model.request_cycle;
+      end
+    join
+    take_ns = take_time_ns;
+    check_commit_stream(take_ns, second, after_take_ns);
+    $display("handshakes: round %0d, %0d COMMIT writes refused, the second taken %0.1f ns after the first's take",
+             round, second - 1, after_take_ns);
+
+    // Hold the second commit's traffic back, because its request may cross later than the model assumes
+    if (cfg.enable) queue_gain_frame(64, 64, second_request + 40);
+    wait_pixels_sent();
+    if (cfg.enable) wait_rows_in(8);
+    queue_frame(64, 64, PATTERN_RANDOM, 80);
+    wait_commit_done();
+    drain(20000);
+    wait_gains_sent(1000);
+    if (model.commits_completed < 2 * round + 3) fail($sformatf("round %0d: second commit not completed", round));
+    expect_compensated(expected + (cfg.enable ? 8192 : 0), $sformatf("commit stream %0d", round));
+    expect_flags(4'b0000, $sformatf("commit stream %0d", round));
+  endtask
+
+  // Write ERROR back to back until two clears are taken
+  task automatic clear_stream(logic [3:0] first_mask, logic [3:0] later_mask);
+    int refused;
+    int second;
+    write_stream(ADDR_ERROR, {28'($urandom), first_mask}, {28'($urandom), later_mask}, 2, 64);
+    check_response(0, EXPECT_OK, "first ERROR clear of a stream");
+    check_response(1, EXPECT_ERROR, "ERROR write while a clear is in flight");
+    second = -1;
+    for (int k = 1; k < transfer_count; k++) if (second < 0 && !transfer_error[k]) second = k;
+    refused = second - 1;
+
+    // Check that the write after the second clear, in its data phase, is refused too
+    for (int k = second + 1; k < transfer_count; k++) check_response(k, EXPECT_ERROR, "ERROR write while a clear is in flight");
+    $display("handshakes: %0d ERROR writes refused between clears of %b and %b", refused, first_mask, later_mask);
+  endtask
+
+  // Clear, then reset the fabric domain a number of cycles after the write and clear again in the first cycle after it
+  task automatic clear_with_fab_reset(int offset);
+    logic [31:0] data;
+    bit write_error;
+    logic [3:0] mask;
+    push_pixel(0, 0, 5);
+    drain(1000);
+    expect_flags(4'b1000, "pixel after the end of a frame");
+    mask = 4'b1000;
+    write(ADDR_ERROR, {28'd0, mask});
+    repeat (offset) @(posedge fab_clk);
+    fab_reset_then_access(FAB_RESET_CYCLES, ADDR_ERROR, {28'd0, mask}, write_error, data);
+    if (!write_error && (data[3:0] & mask) != 0)
+      fail($sformatf("ERROR reads %b right after a clear of %b that was taken", data[3:0], mask));
+    check_flags($sformatf("clear with a fabric reset %0d cycles after it", offset));
+  endtask
+
+  task automatic test_handshakes();
+    bic_config cfg;
+    int expected;
+    power_on();
+    stress_ready_percent = 90;
+
+    // first commit, completed by a frame with ENABLE 0
+    cfg = make_config(64, 64, 0, 1, 1);
+    configure(cfg);
+    queue_frame(64, 64, PATTERN_FULL, 100, cycle + 16);
+    wait_commit_done();
+    drain(20000);
+
+    // COMMIT streams with ENABLE 0, 1 and 0 again
+    commit_stream(make_config(64, 64, 0, 1, 0), 0);
+    commit_stream(make_config(64, 64, 1, 1, 3), 1);
+    commit_stream(make_config(64, 64, 0, 0, 1), 2);
+    $display("handshakes: back-to-back COMMIT writes done at cycle %0d", cycle);
+
+    // gain frame bound ahead of a frame that takes ENABLE 0
+    cfg = make_config(64, 64, 1, 1, 0);
+    write_shadows(cfg);
+    commit_ok();
+    wait_cycles(8);
+    queue_gain_frame(64, 64);
+    wait_rows_in(8);
+    expected = model.pixels_compensated;
+    queue_frame(64, 64, PATTERN_FULL);
+    wait_commit_done();
+    queue_gain_frame(64, 64);
+    drain(20000);
+    wait_gain_queue(8);
+    expect_compensated(expected + 4096, "frame before the gain frame that is dropped");
+    cfg = make_config(64, 64, 0, 1, 1);
+    write_shadows(cfg);
+    commit_ok();
+    queue_frame(64, 64, PATTERN_RANDOM, 80, cycle + 40);
+    wait_commit_done();
+    drain(20000);
+    wait_gains_sent(1000);
+    expect_compensated(expected + 4096, "frame with ENABLE 0 after a gain frame was sent for it");
+    expect_flags(4'b0000, "frame with ENABLE 0 after a gain frame was sent for it");
+    $display("handshakes: gain frame dropped by a frame with ENABLE 0 at cycle %0d", cycle);
+
+    // the next enabled frame starts from line 0 of a new gain frame
+    cfg = make_config(64, 64, 1, 1, 3);
+    write_shadows(cfg);
+    commit_ok();
+    wait_cycles(8);
+    queue_gain_frame(64, 64);
+    wait_rows_in(8);
+    queue_frame(64, 64, PATTERN_RANDOM, 70);
+    wait_commit_done();
+    drain(20000);
+    wait_gains_sent(1000);
+    expect_compensated(expected + 8192, "frame after a dropped gain frame");
+    expect_flags(4'b0000, "frame after a dropped gain frame");
+    $display("handshakes: frame after the dropped gain frame compensated");
+
+    // a frame without its gain frame, then a pixel after its end
+    queue_frame(64, 64, PATTERN_FULL);
+    push_pixel(0, 0, 5);
+    drain(20000);
+    expect_flags(4'b1001, "frame without gains and a pixel after it");
+
+    // ERROR clears back to back
+    clear_stream(4'b1000, 4'b0001);
+    check_flags("after back-to-back clears");
+    push_pixel(0, 0, 5);
+    drain(1000);
+    expect_flags(4'b1000, "pixel after the end of a frame");
+    clear_stream(4'b1000, 4'b1000);
+    expect_flags(4'b0000, "after back-to-back clears of one flag");
+
+    // fabric reset swept over a clear, with a clear in the first cycle after it
+    for (int offset = 0; offset <= 7; offset++) clear_with_fab_reset(offset);
+    $display("handshakes: fabric reset swept over 8 cycles of a clear");
+    expect_flags(4'b0000, "handshakes");
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2089,6 +2320,10 @@ module francolin_bic_tb;
       "resets": begin
         watchdog_ns = 300000.0;
         test_resets();
+      end
+      "handshakes": begin
+        watchdog_ns = 200000.0;
+        test_handshakes();
       end
       "random": begin
         watchdog_ns = 400000.0;

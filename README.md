@@ -6,7 +6,7 @@ It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 
 
 ![Placement of the trial netlist](runs/trial_netlist_place.png)
 
-**Status: not signed off.** The RTL passes its self-checking bench bit-exactly (eight runs), with coverage and mutants passing in sign-off, and the design has been placed at 941 ps with -6.4 ps of worst setup slack.
+**Status: not signed off.** The RTL passes its self-checking bench bit-exactly (nine runs), with coverage and mutants passing in sign-off, and the design has been placed at 941 ps with -6.4 ps of worst setup slack.
 The clock tree and global routing have been run once (run record, First route); detailed routing, GDS and a whole sign-off run have not been completed, and no figure of the table below comes from a routed layout.
 Open items stand in `signoff/pending`.
 

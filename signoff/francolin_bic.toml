@@ -69,3 +69,45 @@ input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+
+# Ports that carry nothing by the specification (Gain frames and banks, Registers and commit)
+[[allow]]
+what = "unread_input"
+names = ["gain_data[38]", "gain_data[39]", "gain_data[40]", "gain_data[41]", "gain_data[42]", "gain_data[43]", "gain_data[44]", "gain_data[45]", "gain_data[46]", "gain_data[47]", "gain_data[48]", "gain_data[49]", "gain_data[50]", "gain_data[51]", "gain_data[52]", "gain_data[53]", "gain_data[54]", "gain_data[55]", "gain_data[56]", "gain_data[57]", "gain_data[58]", "gain_data[59]", "gain_data[60]", "gain_data[61]", "gain_data[62]"]
+reason = "gain beat bits 62 to 38 are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave ignores burst type and protection, tells a transfer by htrans[1] alone, and has no writable field above bit 13"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[14]", "hrdata[15]", "stress_data[44]", "stress_data[45]", "stress_data[46]"]
+reason = "no register field reads at bits 15 and 14, and the stress beat format holds those three bits at zero"
+
+# Clock-domain crossings between fab_clk and pix_clk (Clocks and resets, Commit)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit.ack_reg", "u_commit.active_valid_reg", "u_commit.busy_reg", "u_commit.request_reg", "u_status.clear_ack_reg", "u_status.clear_request_reg", "u_status.flags[*]_reg", "u_status.position_ack_reg", "u_status.position_request_reg"]
+reason = "commit, error-clear and position handshakes, and the error flags mirrored into the fabric domain, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_commit.fab_in_reset_reg", "u_stress.reset_seen_reg"]
+reason = "each side's reset state reaches the other only through a synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.range[*][*]_reg", "u_ahb.pwl[*][*]_reg", "u_ahb.fab_stress_en_reg", "u_ahb.fab_height[*]_reg", "u_ahb.fab_width[*]_reg", "u_ahb.fab_enable_reg"]
+reason = "shadow registers and tables, held by STATUS.BUSY refusing writes, copied into the pixel domain on the synchronized commit request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.clear_mask[*]_reg"]
+reason = "the clear mask is held until its handshake returns, and applied on the synchronized clear request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot[*]_reg"]
+reason = "the position snapshot is held until its handshake returns, and taken on the synchronized acknowledge"

@@ -253,7 +253,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	echo "SIGNOFF: signoff run started, log in $(SIGNOFF_LOGS)/signoff.log"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & signoff_job=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out build/signoff/$(TOP) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & signoff_job=$$!; \
 	echo "SIGNOFF: own checks, clock report and checks on bad inputs, logs in $(SIGNOFF_LOGS)"; \
 	$(MAKE) -k own-checks scan-shift power-ratios CHECK_DB=$(BUILD)/final.odb > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || failed="$$failed own-checks"; \
 	$(MAKE) clock-report > $(SIGNOFF_LOGS)/clock-report.log 2>&1 || failed="$$failed clock-report"; \

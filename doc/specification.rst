@@ -374,18 +374,19 @@ Floorplan
 The outline is a 3:2 box whose north-east 30% belongs to the stream decompressor: the notch takes the east 45% of the width and the north two thirds of the height, so that the west column is tall enough for two gain macros stacked (84 um).
 The core is sized for 54% utilization, taken as cell area plus macro area over the area of the L.
 
-The figures of the trial-netlist run (run records, Trial netlist) give the derivation:
+The floorplan stage derives the outline from the frozen netlist (run records, Full pass):
 
 ============================================  ====================
 Quantity                                      Value
 ============================================  ====================
-cell area after scan replacement              6,650.5 um2
+cell area of the frozen netlist               6,292.4 um2
 macro area (2 x 8.93 x 42, 4 x 16.72 x 42)    3,559.1 um2
-L at 54%                                      18,907 um2
-box (L / 0.7, 3:2)                            204.12 x 136.08 um
-notch                                         91.9 x 90.7 um
-west column                                   111.2 x 89.6 um
-south band                                    44.3 um tall
+L at 54%                                      18,243.5 um2
+box (L / 0.7, 3:2)                            200.556 x 133.920 um
+die area                                      26,858 um2
+notch                                         90.2 x 89.4 um
+west column                                   109.2 x 88.3 um
+south band                                    43.5 um tall
 ============================================  ====================
 
 The data flows west to east along the south band.
@@ -416,5 +417,5 @@ RTL freeze
 ----------
 
 The RTL, the SRAM wrappers and the models are frozen at commit ``cbcf862``, the last change to ``rtl/``.
-The outline is fixed with it: a box of 204.12 x 136.08 um (27,777 um2) with the notch given above.
+The outline is fixed with it: the box of 200.556 x 133.920 um (26,858 um2) and the notch given under Floorplan, with 53.9% utilization over the L at the floorplan.
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it states that reason.

@@ -4,36 +4,46 @@ francolin-bic is the OLED burn-in compensation block of a tablet display driver.
 It handles one pixel per clock at 1.0625 GHz: it weights each pixel's stress into per-block sums that leave on a stream to the compensation-memory controller, and it multiplies each pixel by a gain interpolated from per-block gains that the controller sends back.
 It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 50,000 cells.
 
-![Placement of the trial netlist](runs/trial_netlist_place.png)
+![Routed layout before the ECO](runs/full_pass_route.png)
 
-**Status: not signed off.** The RTL passes its self-checking bench bit-exactly (nine runs), with coverage and mutants passing in sign-off, and the design has been placed at 941 ps with -6.4 ps of worst setup slack.
-The clock tree and global routing have been run once (run record, First route); detailed routing, GDS and a whole sign-off run have not been completed, and no figure of the table below comes from a routed layout.
+**Status: not signed off.** The RTL is frozen at commit `cbcf862` and passes its self-checking bench bit-exactly (nine runs), with coverage and mutants passing in sign-off.
+The frozen netlist has been taken through the clock tree, routing, an ECO, GDS and the whole sign-off (run records, Full pass).
+On the routed database before the ECO, sign-off passed 23 groups and failed slack (-27.3 ps at SS, repaired by the ECO), port skew at the pixel clock's port registers, two router markers at SRAM pins, and two configuration items fixed since; the partial-load power ratio misses its target.
 Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock (pix_clk, SS, 5% OCV, 28 ps uncertainty) | 941 ps | worst setup slack -6.4 ps after placement, estimated wires, ideal clocks | trial netlist (`runs/trial_netlist.rst`) |
-| Clock after the tree and global routing | 941 ps, hold at FF | setup -101.5 ps at SS, hold +5.5 ps at FF, 0 overflow (estimates; macros typical-only) | first route (`runs/first_route.rst`) |
+| Clock (pix_clk, SS, 5% OCV, 28 ps uncertainty) | 941 ps | setup -27.3 ps at SS before the ECO (13 endpoints, all from `gain_data[63]` and the stress weighting), +5.3 ps in the ECO's own timing after it; hold +2.6 ps at FF | sign-off on the routed database, ECO stage (Full pass) |
+| Scan shift (fab_clk and pix_clk at 200 MHz) | met | setup +432 ps, hold +2.6 ps | sign-off, mode shift (Full pass) |
 | Latency, port to port | at most 20 cycles, fixed | 13 cycles, checked on every pixel of every run | bench, all runs |
 | Pixel rate at full load | 849.3 Mpixel/s | 850.17 Mpixel/s | bench `+test=workload` |
-| Cells | about 50,000 | 52,722 at synthesis (TAPS 4), 57,741 after scan and repair | `runs/taps_trial.rst`, trial netlist |
-| Utilization over the L | 54% at the start | 54.0% at the floorplan (box 204.12 x 136.08 um) | trial netlist |
-| Flops behind clock gates | at least 92% | 95.3% at synthesis | `runs/taps_trial.rst` |
-| SLVT share of cells | at most 28% | 18.1% after placement | trial netlist |
-| Idle power / full load | at most 15% | not measured yet | |
-| Partial-load power / full load | at most 55% | not measured yet | |
-| Static IR drop per rail | at most 3% | not measured yet | |
+| Cells | about 50,000 | 49,612 at synthesis, 60,976 placed after the tree and repair | Full pass |
+| Utilization over the L | 54% at the start | 53.9% at the floorplan, 63.1% after routing | Full pass |
+| Outline | L-shaped, 3:2 box | 200.556 x 133.920 um (26,858 um2), notch 90.2 x 89.4 um | Full pass |
+| Flops behind clock gates | at least 92% | 95.3% (6,489 of 6,808) at synthesis | Full pass |
+| SLVT share of cells | at most 28% | 23.4% after routing | Full pass |
+| Idle power / full load (standard cells, TT) | at most 15% | 13.6% | `scripts/power_ratios.sh`, routed database before the ECO |
+| Partial-load power / full load (TT) | at most 55% | 68.1% on total power, 55.2% on standard cells (missed) | same |
+| Power at full load (TT) | reported | 47.52 mW, 29.93 mW of it in the SRAMs (estimate) | sign-off power, routed database before the ECO |
+| Static IR drop per rail | at most 3% | 2.26% on VSS, 2.22% on VDD (at the SRAMs, estimate) | sign-off ir, same |
 | Control outputs after reset | never unknown | none unknown in 500 pixel and 200 fabric cycles after both resets, zero and random inputs | `scripts/xprop_reset.sh` (Icarus) |
 | Multiplier operands on invalid cycles | no toggle | no operand of any multiplier changed without a valid pixel in its stage | `scripts/operand_check.sh` on the workload, partial and random runs |
+| Scan chains | every flop on a chain, shift clean | 8 chains of 838 to 892 flops shift a pattern clean | `scripts/scan_shift.sh`, routed database before the ECO |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | sign-off coverage |
 
 ## Known limitations
 
-- The worst setup paths after the clock tree start at ports and end at clock gates, which are clocked about 300 ps ahead of the registers' mean arrival: `pix_rst_n` into the enable of the stress unit's coarse clock gate (-101.5 ps), and `gain_data[63]` into an ingest gate enable and the row count (-63.9 ps). Both are set by the RTL. Since that run the stress unit's gate takes a registered copy of the reset, which the bench, coverage and mutants pass but which has not been through the tree yet; `gain_data[63]` is not changed yet.
+- Port skew: the tree builder balances gated and free branches with chains of delay buffers, and the free registers behind the pixel ports sit at their ends, about 60 ps after the mean arrival at SS against a limit of 47 ps.
+- Partial-load power misses its target. The SRAM model charges every clock edge, and the gain banks' clocks and most stage clock gates keep running between line bursts; gating them is an RTL change that the power figures give the reason for.
+- The router left two M4 spacing markers at gain bank pins.
+- The ECO's setup repair only sizes and swaps cells, since rebuffering a routed net stops on its missing global route (RSZ-0074).
 - In the cycle in which `pix_rst_n` first falls, the registered `gain_ready` can still be high, so a gain beat completed in that cycle is dropped by the reset. The bench drops `gain_valid` with the reset.
-- Two mutants survive because they change nothing that the specification fixes at the ports (a stress block-row register on a block end that cannot differ, and a table write enable that matters only with the clock gates held open in test mode).
-- The SRAM macros have a typical-only timing view, timed with a 10% derate, so slack on paths through them is an estimate.
+- An error event in the two to four pixel cycles after an ERROR write may be cleared with the old flag; whether the specification's Status and errors section allows that is not settled by a test.
+- Two mutants survive because they change nothing that the specification fixes at the ports (a stress block-row register on a block end that cannot differ, and a table write enable that matters only with the clock gates held open in test mode). The commit state machine's default branch and the clear handshake's wait state cannot be reached from the ports with the specified reset lengths.
+- The SRAM macros have a typical-only timing view, timed with a 10% derate, so slack, power and IR drop at the macros are estimates.
+- The floorplan stage derives the outline from the netlist's cell area; the frozen outline is not yet written into it as fixed figures.
 
 ## Layout of the repository
 
@@ -55,10 +65,10 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/francolin_bic.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies, floorplan and scan targets), `signoff run --early` on the placed database, and shows that the floorplan check fails on a damaged layout.
+It runs `signoff run signoff/francolin_bic.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies, floorplan and scan targets), `signoff run --early` on the placed database, and shows that the floorplan check fails on a damaged layout.
 
-On this machine `make ci` took 14 minutes with `THREADS=4`.
-`make own-checks` runs the project's own checks (four-state reset simulation, multiplier operands, clock-gate and SLVT shares), and `make test-own-checks` shows each of them failing on its bad input.
-`make signoff` rebuilds everything through the GDS and runs the whole sign-off and the own checks; it has not yet been run to its end.
+`make own-checks` runs the project's own checks on RTL and on a database (four-state reset simulation, multiplier operands, clock-gate and SLVT shares); `make scan-shift` and `make power-ratios` simulate the netlist of a laid-out database (`CHECK_DB`, with `CHECK_SPEF` for power); `make clock-report` gives insertion delay, spread, port-register offsets and clock-pin slew of the final layout at each corner; `make test-own-checks` shows each check failing on its bad input.
+`make signoff` rebuilds everything through the GDS and the hand-off views, then runs the whole sign-off (with `--record`, which writes `runs/signoff.csv`) beside the own checks, and fails at the end if any of them failed.
+The whole sign-off takes about 17 minutes on this machine; the flow from synthesis to the final database about four hours with `THREADS=8`, half of it in detailed routing.
 
-Stages of the flow are separate make targets (`synth`, `floorplan`, `power`, `global`, `place`, `cts`, `route`, `finish`, `eco`, `final`, `gds`, `views`), each saving a database under `build/flow/`; a stage is redone only when the content of its inputs changes.
+Stages of the flow are separate make targets (`synth`, `floorplan`, `power`, `global`, `place`, `cts`, `groute`, `route`, `finish`, `eco`, `final`, `gds`, `views`), each saving a database under `build/flow/`; a stage is redone only when the content of its inputs changes.

@@ -80,7 +80,11 @@ $(STAMPS)/finish.hash: $(BUILD)/7_route.odb flow/8_finish.tcl $(LATE) $(SDC) FOR
 $(STAMPS)/eco.hash: $(BUILD)/8_finish.odb $(BUILD)/8_finish_slow.spef $(BUILD)/8_finish_fast.spef flow/9_eco.tcl $(LATE) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 
-$(STAMPS)/final.hash: $(BUILD)/9_eco.odb flow/8_finish.tcl $(LATE) $(SDC) FORCE
+# The final database comes from the ECO; ECO=0 takes it from routing instead
+ECO ?= 1
+FINAL_SOURCE := $(if $(filter 0,$(ECO)),7_route,9_eco)
+
+$(STAMPS)/final.hash: $(BUILD)/$(FINAL_SOURCE).odb flow/8_finish.tcl $(LATE) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 
 $(STAMPS)/gds.hash: $(BUILD)/final.def $(BUILD)/klayout.lyt FORCE
@@ -127,7 +131,7 @@ $(BUILD)/9_eco.odb: $(STAMPS)/eco.hash
 	@grep -h '^ECO' $(BUILD)/9_eco.log
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef &: $(STAMPS)/final.hash
-	FINISH_SOURCE=9_eco FINISH_TARGET=final $(OPENROAD_RUN) flow/8_finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
+	FINISH_SOURCE=$(FINAL_SOURCE) FINISH_TARGET=final $(OPENROAD_RUN) flow/8_finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
 	@grep -h '^FINISH' $(BUILD)/final.log
 
 # Stream the GDS with the platform's layer map. The LEF paths in the technology file count from

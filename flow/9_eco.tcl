@@ -34,17 +34,21 @@ proc net_pins {} {
 }
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before [net_pins]
 set placed {}
+set locations {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed [$inst getName] [[$inst getMaster] getName] }
+  dict set locations [$inst getName] [$inst getLocation]
 }
 
-# Repair slew, setup and hold on the extracted wires
+# Repair slew, setup and hold on the extracted wires. Setup repair only sizes and swaps cells, since
+# rebuffering a routed net stops on its global route (RSZ-0074).
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -verbose
 
 # Take hold buffers off the setup paths that still fail, then repair hold again with setup margin.
 # Hold repair at the tree had put some on a port net ahead of its fan-out, where they delay a gate
@@ -63,7 +67,7 @@ puts "ECO: [llength $hold_buffers] hold buffers on failing setup paths"
 if {[llength $hold_buffers]} {
   remove_buffers {*}$hold_buffers
   repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 5 -verbose
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -verbose
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
 
@@ -90,6 +94,39 @@ dict for {name pins} $after {
   incr touched
 }
 puts "ECO: $touched nets to route again"
+
+# Unroute the neighbours of every new, resized or moved cell as well. Their kept wires can leave a
+# pin without an access point once a cell beside it changes, which stops detailed routing (DRT-1231).
+set halo [expr {round(1.0 * $dbu)}]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName] \
+      && [dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} continue
+  if {[[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  lappend changed [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $changed {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr neighbours
+      }
+    }
+    break
+  }
+}
+puts "ECO: $neighbours more nets beside changed cells to route again"
 if {[catch {global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt} message]} {
   fail "incremental global route: $message"
 }

@@ -78,6 +78,15 @@ Its first two attempts stopped in setup repair with ``RSZ-0074`` (no global rout
     [INFO RSZ-0032] Inserted 1 hold buffers.
     ECO: 135 nets to route again
 
+Its detailed routing went from 1,448 markers after the first pass to 1,158 after the first iteration, and stopped 23 minutes in, in the second iteration, on two scan-input pins beside resized cells, on nets that it had not unrouted::
+
+    [ERROR DRT-1231] Pin u_stress.s3_bx\[0\]_reg/SI does not have access point
+    [ERROR DRT-1231] Pin u_gain.u_window.right\[108\]_reg/SI does not have access point
+    Error: 9_eco.tcl, 97 DRT-1231
+
+The ECO now also unroutes every net of a cell within 1 um of a new, resized or moved cell; that version has not run yet.
+The whole sign-off therefore ran on the routed database without the ECO (``make signoff ECO=0``), and its setup misses stand in the pending list.
+
 Sign-off before the ECO
 -----------------------
 
@@ -114,6 +123,26 @@ The power ratios, from the workload, partial and idle runs on the netlist with i
 Idle meets its limit; partial load misses on total power and, narrowly, on standard cells alone.
 The SRAM model charges 1.345 pJ on every clock edge whether or not the macro is enabled, and the gain banks' clocks run in every cycle, so the macros draw 12.2 mW even in idle.
 Gating each SRAM's clock with its enable, and the pipeline stages' clocks between line bursts, is the next fix; it is an RTL change that these figures give the reason for.
+
+Whole sign-off
+--------------
+
+``make signoff ECO=0`` (commit ``dca4992``) then built the final database from the routed one (fill, extraction, the same figures as the finish stage), the GDS and the hand-off views, and ran the whole sign-off with ``--record`` beside the own checks.
+The sign-off took 24 minutes (rtl the longest, at 1,437 s) with the own checks running beside it::
+
+    SIGNOFF FAIL francolin_bic (not signed off): 25 passed; failed: slack; open: routing, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  slack        fail setup/func/SS: -0.0273 ns (at least 0), gain_data[63] to _88358_/ENA; 13 of 14077 endpoints miss, by 0.1179 ns in all
+    OPEN  clocks       fail port_skew/func/SS/pix_clk: 0.065228 ns (at most 0.04705) ... 248 of 446 port registers over
+    OPEN  routing      fail rules/Metal_Spacing/M4: 2 ...
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+Structure and crossings pass with their new entries.
+The setup miss was not yet on the pending list when the run was made and has been added since, so the same run would now end SIGNOFF OPEN.
+Its figures: hold +2.6 ps at FF, scan shift setup +432 ps, clock-pin slew 37.5 ps at TT (limit 60), register mean arrival 506 ps at SS, 47.52 mW at TT on the workload (29.93 mW in the SRAMs, with the limits' 2 mW each), IR drop 2.26%, 0 DRC markers outside the classes that stock blocks break, 250,921 um of signal wire.
+
+The own checks in the same run: the four-state reset simulation, the multiplier operand check and the clock-gate and SLVT shares passed (6,489 of 6,808 flops gated, 95.3%; 14,268 of 60,976 cells SLVT, 23.4%), and the scan shift passed on all eight chains.
+The power ratios failed as on the database before the ECO (idle 13.6%, partial 68.1% on total and 55.2% on standard cells), since the final database is the same layout.
+The clock report read 123.7 ps of spread at the pixel clock's port registers at SS, with the latest at the reset's synchronizer registers, 65.7 ps after the flop mean; it checks no budget, since the specification states none.
 
 What failed or went unchecked
 -----------------------------

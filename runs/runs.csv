@@ -9,3 +9,4 @@ full_pass_place,2026-12-25,8c4cd5d,placement,52009,,-9.6,-18.7,,,,frozen RTL; ho
 full_pass_cts,2026-12-25,8c4cd5d,clock tree,59947,7866.3,-10.3,-81.9,-72.7,,,SRAM clock buffers; port registers up to +58.5 ps from the mean
 full_pass_groute,2026-12-25,69d2531,global route,60976,7962.2,-43.0,-1159.8,7.3,0,,second hold pass without setup margin
 full_pass_route,2026-12-26,69d2531,finish,60976,7962.2,-26.9,-116.7,2.6,0,2,extracted; detailed route 1 h 44 min; sign-off on this database: slack -27.3 ps, port skew 65.2 ps, 2 router markers
+full_pass_signoff,2026-12-26,dca4992,sign-off (ECO=0),60976,7962.2,-27.3,-117.9,2.6,0,2,make signoff ECO=0: 25 groups pass; slack failed; port skew 65.2 ps and 2 router markers open; partial power 68.1%

@@ -142,7 +142,10 @@ Its figures: hold +2.6 ps at FF, scan shift setup +432 ps, clock-pin slew 37.5 p
 
 The own checks in the same run: the four-state reset simulation, the multiplier operand check and the clock-gate and SLVT shares passed (6,489 of 6,808 flops gated, 95.3%; 14,268 of 60,976 cells SLVT, 23.4%), and the scan shift passed on all eight chains.
 The power ratios failed as on the database before the ECO (idle 13.6%, partial 68.1% on total and 55.2% on standard cells), since the final database is the same layout.
-The clock report read 123.7 ps of spread at the pixel clock's port registers at SS, with the latest at the reset's synchronizer registers, 65.7 ps after the flop mean; it checks no budget, since the specification states none.
+The clock report read a pixel-clock spread of 159.2 ps over all registers at SS (100.1 ps at FF), with port registers up to 65.7 ps after the flop mean, the latest at registers that the reset reaches; it checks no budget, since the specification states none.
+Every own check failed on its bad input (``TEST PASS: every check caught its bad input``), and the target ended::
+
+    SIGNOFF TARGET FAIL: own-checks signoff (logs in build/signoff-logs)
 
 What failed or went unchecked
 -----------------------------

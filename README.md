@@ -8,7 +8,7 @@ It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 
 
 **Status: not signed off.** The RTL is frozen at commit `cbcf862` and passes its self-checking bench bit-exactly (nine runs), with coverage and mutants passing in sign-off.
 The frozen netlist has been taken through the clock tree and routing to GDS, and `make signoff ECO=0` has run the whole sign-off and the own checks on it (run records, Full pass): 25 groups pass; setup misses by 27.3 ps at SS on 13 endpoints, port skew at the pixel clock's port registers is 18 ps over its limit, the router left two markers at SRAM pins, and the partial-load power ratio misses its target.
-The ECO that repairs the setup misses stopped in detailed routing (DRT-1231) and has been mended but not run again.
+The ECO that repairs the setup misses stopped in detailed routing (DRT-1231); its mended version has not yet routed to its end.
 Open items stand in `signoff/pending`; `runs/signoff.csv` holds the figures that `signoff run --record` wrote in that run.
 
 ## Targets and results
@@ -40,7 +40,7 @@ Open items stand in `signoff/pending`; `runs/signoff.csv` holds the figures that
 - Port skew: the tree builder balances gated and free branches with chains of delay buffers, and the free registers behind the pixel ports sit at their ends, about 60 ps after the mean arrival at SS against a limit of 47 ps.
 - Partial-load power misses its target. The SRAM model charges every clock edge, and the gain banks' clocks and most stage clock gates keep running between line bursts; gating them is an RTL change that the power figures give the reason for.
 - The router left two M4 spacing markers at gain bank pins.
-- The ECO's setup repair only sizes and swaps cells, since rebuffering a routed net stops on its missing global route (RSZ-0074). Its detailed routing stopped on DRT-1231 at scan inputs beside resized cells; it now also unroutes the nets of every cell within 1 um of a changed one, which has not run to its end yet.
+- The ECO's setup repair only sizes and swaps cells, since rebuffering a routed net stops on its missing global route (RSZ-0074). Its detailed routing stopped on DRT-1231 at scan inputs beside resized cells; it now also unroutes the nets of every cell within 1 um of a changed one, but in its one trial that unrouted 11,648 nets and had not finished routing them when this record was written.
 - In the cycle in which `pix_rst_n` first falls, the registered `gain_ready` can still be high, so a gain beat completed in that cycle is dropped by the reset. The bench drops `gain_valid` with the reset.
 - An error event in the two to four pixel cycles after an ERROR write may be cleared with the old flag; whether the specification's Status and errors section allows that is not settled by a test.
 - Two mutants survive because they change nothing that the specification fixes at the ports (a stress block-row register on a block end that cannot differ, and a table write enable that matters only with the clock gates held open in test mode). The commit state machine's default branch and the clear handshake's wait state cannot be reached from the ports with the specified reset lengths.

@@ -85,7 +85,7 @@ Its detailed routing went from 1,448 markers after the first pass to 1,158 after
     Error: 9_eco.tcl, 97 DRT-1231
 
 The ECO now also unroutes every net of a cell within 1 um of a new, resized or moved cell.
-That version was started once on a copy of the routed database: it unrouted 11,648 more nets, and its detailed routing had reached 70% of its first pass with 7,897 markers open when the session ended its work, so the halo is too wide; unrouting only the changed cells' direct neighbours in their own row is the next try.
+That version was started once on a copy of the routed database: it unrouted 11,648 more nets, and its detailed routing had reached 70% of its first pass with 7,897 markers open when this record was written, so the halo is too wide; unrouting only the changed cells' direct neighbours in their own row is the next try.
 The whole sign-off therefore ran on the routed database without the ECO (``make signoff ECO=0``), and its setup misses stand in the pending list.
 
 Sign-off before the ECO

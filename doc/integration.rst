@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for placing ``francolin_bic`` in the display driver.
 The block is hardened flat on ASAP7 and handed over as GDS, a LEF abstract, Liberty timing views at the slow and fast corners, the scan-inserted netlist, parasitics and the constraints by mode.
-``make views`` builds them under ``build/flow/views/`` from a clean checkout; they have not yet been built from a routed layout.
+``make views`` builds them under ``build/flow/views/``. They were last built from the final database of the full pass (run records, Full pass), which has no ECO and misses setup by 27.3 ps at SS, so its Liberty views carry that miss.
 
 Outline and abstract
 --------------------

@@ -32,8 +32,9 @@ stitch_scan_chains {pix_clk {0 1 2 3 4 5} fab_clk {6 7}} $build/1_synth_sync.txt
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 
-# Repair slew, capacitance and fanout on the placed netlist
+# Repair slew, capacitance and fanout on the placed netlist, with no net over 40 loads
 estimate_parasitics -placement
+set_max_fanout 40 [current_design]
 repair_design
 detailed_placement
 global_connect

@@ -41,6 +41,14 @@ proc ports_matching {names patterns} {
 }
 set pix_ports_in [ports_matching $block_ports {pix_in_* gain_valid gain_data* stress_ready pix_rst_n}]
 set pix_ports_out [ports_matching $block_ports {pix_out_* gain_ready stress_valid stress_data*}]
+
+# Hang the pixel chains' first and last flops with the port registers too. Stitched by clock gate, a
+# chain can start on a flop deep in a delayed branch, whose arrival the scan input's budget does not
+# follow (65 ps after the mean and a hold miss at FF in the closure run).
+foreach chain {0 1 2 3 4 5} {
+  lappend pix_ports_in "scan_in\[$chain\]"
+  lappend pix_ports_out "scan_out\[$chain\]"
+}
 set pix_net [[$block findBTerm pix_clk] getNet]
 set port_clock_pins {}
 set gated_port_pins {}

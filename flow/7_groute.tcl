@@ -29,17 +29,21 @@ foreach inst [concat [clock_drivers pix_clk] [clock_drivers fab_clk]] {
 foreach inst $clock_cells { $inst setDoNotTouch 1 }
 puts "GLOBAL_ROUTE: [llength $clock_cells] clock tree cells held out of repair"
 
-# Repair what the routed wires changed, then route the moved nets again
-# Leave margins for the extracted wires, on which the closure run's first try read 28 pins above the
-# 320 ps slew limit (up to 372 ps, a BUFx10 driving 98 loads) and hold at -6.0 ps (a scan input into a
-# synchronizer), where the estimates here had read neither
+# Repair what the routed wires changed, then route the moved nets again. Leave margins for the
+# extracted wires, on which closure run A read 28 pins above the 320 ps slew limit (up to 372 ps, a
+# BUFx10 driving 98 loads) where the estimates here read none, and split nets of more than 40 loads.
 global_route -start_incremental
+set_max_fanout 40 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 50 -verbose
-repair_timing -hold -hold_margin 20 -setup_margin 50 -max_buffer_percent 20 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 50 -max_buffer_percent 20 -verbose
 
-# Repair the hold misses that the setup margin left, where setup itself stays met
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20 -verbose
+# Repair the hold misses that the setup margin left, where setup itself stays met, then the input
+# ports' paths with 20 ps more
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+repair_input_hold 20 10
+read_constraints_on_wires {estimate_parasitics -global_routing}
+unset_case_analysis [get_ports {scan_en test_mode}]
 foreach inst $clock_cells { $inst setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose

@@ -95,3 +95,17 @@ proc report_stage {stage label {corners {slow fast}}} {
   puts [format "%s slew %d, capacitance %d, fanout %d violations" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
+
+# Repair hold at the input ports with more margin than elsewhere, by lowering their minimum budgets
+# for the repair alone. Their paths end on port registers and chain heads whose extracted clock
+# arrivals moved against the budgets' reference (hold -6.0 ps at FF in the closure run, after a
+# 10 ps margin on estimated wires), while a margin on every path cost 5,300 buffers.
+proc repair_input_hold {extra_ps hold_margin_ps} {
+  set pix_inputs [get_ports {pix_in_* pix_rst_n gain_valid gain_data* stress_ready}]
+  set fab_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready fab_rst_n}]
+  foreach chain {0 1 2 3 4 5} { lappend pix_inputs [get_ports "scan_in\[$chain\]"] }
+  foreach chain {6 7} { lappend fab_inputs [get_ports "scan_in\[$chain\]"] }
+  set_input_delay {*}[at_mean_arrival pix_clk] -min [expr {-$extra_ps}] $pix_inputs
+  set_input_delay {*}[at_mean_arrival fab_clk] -min [expr {-$extra_ps}] $fab_inputs
+  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 50 -max_buffer_percent 20 -verbose
+}

@@ -134,8 +134,9 @@ $(BUILD)/8_finish.odb $(BUILD)/8_finish_slow.spef $(BUILD)/8_finish_fast.spef &:
 	$(call finish_timing,8_finish)
 
 # The routing repair gets a wall-clock budget in minutes, and 0 skips it. When it runs out or the
-# repair fails, the flavor swaps start from the finish database instead, and the log says why.
-ECO_ROUTE_MINUTES ?= 30
+# repair fails, the flavor swaps start from the finish database instead, and the log says why. It is
+# off by default, since on this block its detailed route had not finished after 65 minutes.
+ECO_ROUTE_MINUTES ?= 0
 export ECO_ROUTE_MINUTES
 
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.hash

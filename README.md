@@ -88,7 +88,7 @@ After `make signoff`, `make hand-off RUN_NAME=... RUN_COMMIT=...` writes the vie
 The whole sign-off took about 20 minutes on this machine in the second pass; the flow from synthesis to the final database takes about three and a half hours with `THREADS=8`, half of it in detailed routing.
 
 Stages of the flow are separate make targets (`synth`, `floorplan`, `power`, `global`, `place`, `cts`, `groute`, `route`, `finish`, `eco`, `final`, `gds`, `views`), each saving a database under `build/flow/`; a stage is redone only when the content of its inputs changes.
-The `eco` stage first tries a routing repair in a session of its own, which is stopped after `ECO_ROUTE_MINUTES` (30 by default, and 0 skips it); its flavor swaps and leakage recovery then run on the repaired database, or on the finish database if the repair was skipped, stopped or failed, and its `ECO` lines say which.
+The `eco` stage first tries a routing repair in a session of its own, which is stopped after `ECO_ROUTE_MINUTES` (0 by default, which skips it, since on this block its detailed route had not finished after 65 minutes, run records, ECO stage); its flavor swaps and leakage recovery then run on the repaired database, or on the finish database if the repair was skipped, stopped or failed, and its `ECO` lines say which.
 Do not edit a flow script while its stage runs: OpenROAD reads the script as it executes it, so an edit shifts the rest of the run onto other lines of the new file.
 
 ## Release 1.0

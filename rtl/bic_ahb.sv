@@ -127,11 +127,13 @@ module bic_ahb (
 
   // Refuse shadow writes while a commit is pending, including one whose
   // data phase is in this cycle, or while the pixel side is unavailable.
+  // Refuse ERROR writes during a clear or a pixel-side reset, because a
+  // clear that ends on the reset leaves its acknowledge to the next one.
   assign commit_now = dp_write & dp_commit & hwdata[0];
   assign clear_now  = dp_write & dp_error;
 
   assign refused = hwrite && ((sel_shadow && (fab_commit_pending || commit_now || fab_pix_reset || fab_busy))
-                           || (sel_error && (fab_clear_busy || clear_now)));
+                           || (sel_error && (fab_clear_busy || clear_now || fab_pix_reset)));
 
   assign bad_transfer = !mapped || (hsize != 3'b010) || (haddr[1:0] != 2'b00);
   assign take_error = take & (bad_transfer | refused);

@@ -287,7 +287,7 @@ own-checks: xprop operands gating stress-port status-clear
 stress-port:
 	scripts/stress_port_equiv.sh
 
-# The ERROR clear of 5a5b5b0, by proof across both clock domains
+# The ERROR clear of 5a5b5b0 and the ERROR writes that bic_ahb takes, by proof across both clock domains
 .PHONY: status-clear
 status-clear:
 	scripts/status_clear_check.sh

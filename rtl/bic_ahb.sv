@@ -127,11 +127,15 @@ module bic_ahb (
 
   // Refuse shadow writes while a commit is pending, including one whose
   // data phase is in this cycle, or while the pixel side is unavailable.
+  // ERROR writes are refused during a clear or while PIX_RESET reads 1, and
+  // one whose data phase meets PIX_RESET is dropped, since the reset clears
+  // the flags anyway. A clear started then would end on PIX_RESET and leave
+  // its acknowledge to the next clear.
   assign commit_now = dp_write & dp_commit & hwdata[0];
-  assign clear_now  = dp_write & dp_error;
+  assign clear_now  = dp_write & dp_error & !fab_pix_reset;
 
   assign refused = hwrite && ((sel_shadow && (fab_commit_pending || commit_now || fab_pix_reset || fab_busy))
-                           || (sel_error && (fab_clear_busy || clear_now)));
+                           || (sel_error && (fab_clear_busy || clear_now || fab_pix_reset)));
 
   assign bad_transfer = !mapped || (hsize != 3'b010) || (haddr[1:0] != 2'b00);
   assign take_error = take & (bad_transfer | refused);

@@ -84,6 +84,12 @@ expect_failure status_clear_depth '^STATUS_CLEAR FAIL: [0-9]+ of [0-9]+ tasks' \
 expect_failure status_clear_reset '^STATUS_CLEAR FAIL: [0-9]+ of [0-9]+ tasks' \
   "$project/scripts/status_clear_check.sh" --broken reset
 
+expect_failure status_clear_refusal '^STATUS_CLEAR:   status_clear_check\.sv:[0-9]+ assert \(\(flags & late_events\) == late_events\);' \
+  "$project/scripts/status_clear_check.sh" --broken refusal
+
+expect_failure status_clear_data_phase '^STATUS_CLEAR:   status_clear_check\.sv:[0-9]+ assert \(\(flags & late_events\) == late_events\);' \
+  "$project/scripts/status_clear_check.sh" --broken data-phase
+
 expect_failure operand_port '^OPERAND FAIL: [0-9]+ runs' \
   env OPERAND_DIR="$work/operand_port" "$project/scripts/operand_check.sh" "$project/tests/cases/operand_port_bind.sv"
 

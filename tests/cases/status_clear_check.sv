@@ -5,6 +5,7 @@ module status_clear_check #(
   parameter int MIN_FAB_RESET = 4,
   parameter int HANDSHAKE_LIMIT = 24,
   parameter bit WRITE_IN_PIX_RESET = 0,
+  parameter bit THROUGH_SLAVE = 0,
   parameter bit CHECK_RULE = 1,
   parameter bit CHECK_POSITION = 1,
   parameter bit CHECK_KEPT = 1,
@@ -15,8 +16,14 @@ module status_clear_check #(
   input logic       rst_n,
   input logic       fab_rst_n,
   input logic [3:0] events,
-  input logic       fab_clear_request,
-  input logic [3:0] fab_clear_mask,
+  input logic       free_clear_request,
+  input logic [3:0] free_clear_mask,
+  input logic        hsel,
+  input logic [11:0] haddr,
+  input logic [1:0]  htrans,
+  input logic        hwrite,
+  input logic [2:0]  hsize,
+  input logic [3:0]  hwdata,
   input logic [6:0] sync_late
 );
 
@@ -52,6 +59,8 @@ module status_clear_check #(
 
   logic       fab_clear_busy;
   logic [3:0] fab_error;
+  logic       fab_clear_request;
+  logic [3:0] fab_clear_mask;
   logic [3:0] flags;
   logic       clearing;
   logic [3:0] clear_mask;
@@ -76,6 +85,46 @@ module status_clear_check #(
     .sync_late         (sync_late),
     .sync_d            (sync_d)
   );
+
+  // Take ERROR writes from the inputs, or from the AHB slave as its refusals allow
+  logic       hready;
+  logic       slave_clear_request;
+  logic [3:0] slave_clear_mask;
+
+  bic_ahb u_ahb (
+    .fab_clk            (fab_clk),
+    .fab_rst_n          (fab_rst_n),
+    .test_enable        (1'b0),
+    .hsel               (hsel),
+    .haddr              (haddr),
+    .htrans             (htrans),
+    .hwrite             (hwrite),
+    .hsize              (hsize),
+    .hwdata             ({28'd0, hwdata}),
+    .hready             (hready),
+    .hrdata             (),
+    .hreadyout          (hready),
+    .hresp              (),
+    .fab_commit_pending (1'b0),
+    .fab_busy           (1'b0),
+    .fab_pix_reset      (fab_pix_reset),
+    .fab_active_valid   (1'b0),
+    .fab_error          (fab_error),
+    .fab_clear_busy     (fab_clear_busy),
+    .fab_position       (27'd0),
+    .fab_commit_request (),
+    .fab_clear_request  (slave_clear_request),
+    .fab_clear_mask     (slave_clear_mask),
+    .fab_enable         (),
+    .fab_stress_en      (),
+    .fab_width          (),
+    .fab_height         (),
+    .fab_pwl            (),
+    .fab_range          ()
+  );
+
+  assign fab_clear_request = THROUGH_SLAVE ? slave_clear_request : free_clear_request;
+  assign fab_clear_mask    = THROUGH_SLAVE ? slave_clear_mask : free_clear_mask;
 
   // Let a first stage miss only a change made in the step before its edge, as a near edge would
   logic [6:0] sync_d_before;
@@ -148,11 +197,12 @@ module status_clear_check #(
       assume (fab_reset_edges >= MIN_FAB_RESET);
   end
 
-  // The slave takes an ERROR write with no clear in flight, and its address phase out of reset
+  // Take an ERROR write with no clear in flight, and its address phase out of reset. The slave
+  // must keep to this by itself, and a data phase that meets a fabric reset is not a write.
   logic write_taken;
   logic fab_edge_reset = 1'b1;
 
-  assign write_taken = fab_rise && fab_clear_request;
+  assign write_taken = fab_rise && fab_clear_request && (fab_rst_n || !THROUGH_SLAVE);
 
   always @($global_clock) begin
     if (fab_rise)
@@ -160,8 +210,10 @@ module status_clear_check #(
   end
 
   always @* begin
-    if (write_taken)
+    if (write_taken && !THROUGH_SLAVE)
       assume (fab_rst_n && !fab_edge_reset && !fab_clear_busy);
+    if (write_taken && THROUGH_SLAVE)
+      assert (!fab_edge_reset && !fab_clear_busy);
   end
 
   // Leave out writes taken while PIX_RESET reads 1, whose handshake ends on PIX_RESET alone

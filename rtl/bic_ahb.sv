@@ -127,10 +127,12 @@ module bic_ahb (
 
   // Refuse shadow writes while a commit is pending, including one whose
   // data phase is in this cycle, or while the pixel side is unavailable.
-  // Refuse ERROR writes during a clear or a pixel-side reset, because a
-  // clear that ends on the reset leaves its acknowledge to the next one.
+  // ERROR writes are refused during a clear or while PIX_RESET reads 1, and
+  // one whose data phase meets PIX_RESET is dropped, since the reset clears
+  // the flags anyway. A clear started then would end on PIX_RESET and leave
+  // its acknowledge to the next clear.
   assign commit_now = dp_write & dp_commit & hwdata[0];
-  assign clear_now  = dp_write & dp_error;
+  assign clear_now  = dp_write & dp_error & !fab_pix_reset;
 
   assign refused = hwrite && ((sel_shadow && (fab_commit_pending || commit_now || fab_pix_reset || fab_busy))
                            || (sel_error && (fab_clear_busy || clear_now || fab_pix_reset)));

@@ -1919,6 +1919,58 @@ module francolin_bic_tb;
     wait_pix_reset_seen(4'b0000);
   endtask
 
+  // Write ERROR between STATUS reads from a number of fabric cycles after a pixel reset starts until after it ends.
+  // The reset grows with the offset. A write between two reads of PIX_RESET 1 must be refused.
+  task automatic error_writes_over_pix_reset(int offset, output int refused, output int taken);
+    refused = 0;
+    taken = 0;
+    pix_reset_at = cycle + 4;
+    pix_reset_at_length = PIX_RESET_CYCLES + 2 * offset;
+    wait_fab(offset);
+    ahb_lock();
+    for (int k = 0; k < 10; k++) begin
+      queue_transfer(0, ADDR_STATUS, 0);
+      queue_transfer(1, ADDR_ERROR, {28'($urandom), 4'b1111});
+    end
+    queue_transfer(0, ADDR_STATUS, 0);
+    ahb_execute();
+    ahb_unlock();
+    for (int k = 1; k < transfer_count; k += 2) begin
+      if (transfer_rdata[k - 1][2] && transfer_rdata[k + 1][2]) begin
+        check_response(k, EXPECT_ERROR, "ERROR write while PIX_RESET reads 1");
+        refused++;
+      end
+      if (!transfer_error[k]) taken++;
+    end
+    wait_pix_reset_seen(4'b0000);
+    wait_fab(30);
+  endtask
+
+  // Write ERROR back to back over the end of a pixel reset until one is taken, then commit with ENABLE 0 at once and
+  // send a one-pixel frame, whose GEOMETRY event must outlive the clear
+  task automatic error_write_after_pix_reset();
+    logic [3:0] status;
+    int first_taken;
+    write(ADDR_CTRL, {30'd0, shadow.stress_en, 1'b0});
+    pix_reset_at = cycle + 4;
+    pix_reset_at_length = 40;
+    do read_status(status); while (!status[2]);
+    write_stream(ADDR_ERROR, {28'($urandom), 4'b1111}, {28'($urandom), 4'b1111}, 1, 64);
+    first_taken = -1;
+    for (int k = 0; k < transfer_count; k++) if (first_taken < 0 && !transfer_error[k]) first_taken = k;
+    if (first_taken < 1) fail("ERROR write taken while PIX_RESET read 1");
+    write(ADDR_COMMIT, 1);
+    push_pixel(1, 1, 0, cycle + 8);
+    wait_pixels_sent();
+    wait_fab(30);
+    expect_flags(4'b1000, "one-pixel frame right after an ERROR clear");
+    $display("resets: %0d ERROR writes refused over the end of a pixel reset, GEOMETRY after the next one kept",
+             first_taken);
+    clear_flags();
+    pix_reset();
+    wait_pix_reset_seen(4'b0000);
+  endtask
+
   task automatic test_resets();
     bic_config cfg;
     longint start;
@@ -1927,6 +1979,10 @@ module francolin_bic_tb;
     bit write_error;
     bit accepted;
     int expected;
+    int refused;
+    int taken;
+    int refused_total;
+    int taken_total;
     power_on();
     stress_ready_percent = 80;
     gain_gap_percent = 10;
@@ -2023,6 +2079,18 @@ module francolin_bic_tb;
     read_status(status);
     if (!status[2]) fail("PIX_RESET not seen in a long pixel reset");
     wait_pix_reset_seen(4'b0000);
+
+    // ERROR writes over the end of a pixel reset
+    refused_total = 0;
+    taken_total = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      error_writes_over_pix_reset(offset, refused, taken);
+      refused_total += refused;
+      taken_total += taken;
+    end
+    if (refused_total == 0) fail("no ERROR write met PIX_RESET");
+    $display("resets: %0d ERROR writes refused while PIX_RESET read 1, %0d taken around them", refused_total, taken_total);
+    error_write_after_pix_reset();
 
     // commit with ENABLE 0 needs no gain beat
     cfg = make_config(64, 64, 0, 1, 1);

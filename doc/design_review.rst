@@ -255,30 +255,34 @@ ERROR clear after the freeze
 Commit ``5a5b5b0`` changed ``bic_status`` so that a clear keeps the events of the last three ``pix_clk`` edges in the flags that it clears (specification, Status and errors, and RTL freeze).
 The change was reviewed against the requirements, the specification, the interface description and the RTL at ``f9412d3``.
 
-``scripts/status_clear_check.sh`` proves the error flags and the clear handshake of ``bic_status`` in both clock domains with SymbiYosys (``abc pdr``, traces on z3). The position snapshot is not checked.
+``scripts/status_clear_check.sh`` proves the error flags and the clear handshake of ``bic_status`` in both clock domains with SymbiYosys (``abc pdr``). The position snapshot is not checked.
+The proofs write no trace, because the installed ``yosys-witness`` stops on 12 unnamed inputs of the AIGER model, also on the unchanged check, so the script names a failed assertion from the model's witness map.
 The proof rests on these assumptions:
 
 - The two clocks have a free phase, with two or three ``pix_clk`` edges in every ``fab_clk`` period, as 941 ps against 2.5 ns gives.
 - The first stage of every synchronizer on the clear path (request, acknowledge and flags) can take a change that came just before its edge one edge late, so the clear edge can be the third or the fourth ``pix_clk`` edge after the write.
 - Both domains start in reset, and each reset lasts at least its specified minimum (12 ``pix_clk`` and 4 ``fab_clk`` cycles) and may begin at any edge.
-- The AHB slave takes an ERROR write only with BUSY low and with ``fab_rst_n`` high in its address and data phases. ``fab_pix_reset`` is built as in ``bic_commit``.
+- ERROR writes are free in the tasks ``prove`` and ``pix_reset_flags``, which assume that the AHB slave takes one only with BUSY low and with ``fab_rst_n`` high in its address and data phases. In ``pix_reset_rule`` and ``pix_reset_view`` they come from ``bic_ahb`` itself, with free bus inputs and ``hready`` tied to ``hreadyout``, and those conditions are asserted instead. ``fab_pix_reset`` is built as in ``bic_commit``.
 - All four events are free in every cycle. The latency from an offending pixel or beat to its event is not part of the proof.
-- ERROR writes are not taken while STATUS.PIX_RESET reads 1. The RTL does take them, so the flag register is also proved with such writes (task ``pix_reset_flags``), and two expected counterexamples show what they do to the handshake (K1 and K2).
+- In ``prove``, no ERROR write has its data phase while STATUS.PIX_RESET reads 1. ``pix_reset_flags`` proves the flag register with such writes, and ``pix_reset_rule`` and ``pix_reset_view`` take them as ``bic_ahb`` does (K1 and K2).
 
 With these assumptions, the proof shows the following, for every flag:
 
 - At a clear edge, a written flag with no event at that edge or at the three edges before it reads 0, and a flag with an event at any of those edges reads 1.
 - A flag falls only at a clear edge, and only if its bit was written. Outside a clear, a flag keeps every event.
 - A flag rises only at an edge with its event, so no event from before a pixel-domain reset comes back through ``recent_events``. Every flag reads 0 in reset.
-- The three statements above also hold when ERROR writes are taken while PIX_RESET reads 1.
+- The three statements above also hold when ERROR writes have their data phase while PIX_RESET reads 1.
 - Every event that reaches a flag at a ``pix_clk`` edge after the ``fab_clk`` edge that ends the write's data phase stays in the flag until the next pixel-domain reset. This is the specification's rule, stated at the flag register.
 - With no reset between the write and its clear edge, the clear edge is the third or the fourth ``pix_clk`` edge after the write. CLEAR_WAIT is never entered, and two clear edges are at least 11 ``pix_clk`` edges apart. A second clear therefore never sees the recent events of the first, and the 11 edges are reached when a fabric reset cuts the first handshake short.
 - While BUSY is 1, the written bits of ERROR read 0. BUSY falls within 24 ``fab_clk`` edges. When the handshake completes without a reset, a clear edge has occurred, ERROR shows every flag whose event reached it after the write and up to the clear edge, and it reads 0 for a written flag with no event from three edges before the clear edge on.
 
 The cover task (``smtbmc z3``, 110 steps, resets shortened to 2 cycles) reaches a clear at the third and at the fourth edge, an event three edges before the clear edge kept and one four edges before it cleared, a completed handshake that shows a kept flag and one that reads the written flag as 0, and a clear edge within 12 ``pix_clk`` edges after a pixel-domain reset.
 
+With ERROR writes as ``bic_ahb`` takes them, the rule holds (``pix_reset_rule``), and so does every statement above (``pix_reset_view``), with CLEAR_WAIT never entered.
+
 The same script with ``--broken depth`` checks a copy, made in a temporary folder, in which ``recent`` holds only ``recent_events[0]``. The proof fails on the event kept at the clear edge and on the rule for events after the write.
 With ``--broken reset``, the copy keeps ``recent_events`` through a pixel-domain reset. The main proof still passes, since without ERROR writes in PIX_RESET no clear edge comes within three edges of a reset, but ``pix_reset_flags`` fails: a clear just after the reset sets a flag from an event before it. The reset of ``recent_events`` is therefore needed, and the RTL has it.
+With ``--broken refusal``, the copy of ``bic_ahb`` is that of ``3a86bc6``, and with ``--broken data-phase`` it refuses ERROR writes while PIX_RESET reads 1 but still sends a clear request then. ``pix_reset_rule`` fails on both, on the rule for events after the write.
 
 .. list-table::
    :header-rows: 1
@@ -287,12 +291,21 @@ With ``--broken reset``, the copy keeps ``recent_events`` through a pixel-domain
    * - Run
      - Result
      - Figures
-   * - ``scripts/status_clear_check.sh``
+   * - ``scripts/status_clear_check.sh`` at ``3a86bc6``
      - pass
      - proofs in 82 s and 21 s, cover in 92 s, both expected counterexamples found
+   * - ``scripts/status_clear_check.sh`` at ``973fb21``
+     - pass
+     - ``prove`` 57 s, ``pix_reset_flags`` 27 s, ``pix_reset_rule`` 59 s, ``pix_reset_view`` 72 s, cover 99 s (5 min 19 s in all)
+   * - the same, ``--broken refusal`` and ``--broken data-phase``
+     - fail, as they should
+     - ``pix_reset_rule`` fails on ``(flags & late_events) == late_events`` in 18 s and 29 s. Run by hand on the same copies, ``pix_reset_view`` fails on ``(fab_error & late_mask & quiet) == 4'b0000`` (K2) and on the rule.
    * - ``make bench``
      - PARTIAL (lock, design, bench, coverage and mutants pass)
      - 11 runs pass, ``clears`` among them. Coverage is 99.4% of lines (816 of 821) and 98.7% of branches (393 of 398), and 28 of 30 and 19 of 20 mutants are caught.
+   * - ``make bench`` at ``daff62f``, with ``-j 4``
+     - PARTIAL (lock, design, bench, coverage and mutants pass)
+     - 11 runs pass in 8 min 38 s in all, ``resets`` with 7 ERROR writes refused while PIX_RESET read 1. Coverage is 99.4% of lines (821 of 826) and 98.7% of branches (393 of 398), and 28 of 30 and 19 of 20 mutants are caught. No mutant was drawn in the two new terms.
 
 .. list-table::
    :header-rows: 1
@@ -306,22 +319,22 @@ With ``--broken reset``, the copy keeps ``recent_events`` through a pixel-domain
    * - K1
      - An ERROR write is taken while STATUS.PIX_RESET still reads 1, because only shadow and COMMIT writes are refused then. Its handshake ends on PIX_RESET without the acknowledge, but the request, still high when ``pix_rst_n`` rises, reaches the pixel domain, and its acknowledge reaches the fabric side only after BUSY has fallen. A second ERROR write two ``fab_clk`` cycles after BUSY falls finds that acknowledge high and waits in CLEAR_WAIT, so its clear edge comes at the fifth ``pix_clk`` edge after the write. An event at the first edge after the write is then four edges before the clear edge and is cleared, which the rule forbids. The counterexample needs no late synchronizer stage, so the testbench could show it too.
      - medium
-     - Not made, since ``rtl/`` is frozen. ``bic_ahb`` should refuse an ERROR write while PIX_RESET reads 1, as it refuses shadow writes, since the reset clears the flags anyway. The proof with that refusal assumed passes, and it shows that CLEAR_WAIT is then never entered.
-     - ``scripts/status_clear_check.sh`` (task ``pix_reset_rule``, expected to fail)
+     - Made in ``973fb21``. ``bic_ahb`` refuses an ERROR write while PIX_RESET reads 1, as it refuses shadow writes, since the reset clears the flags anyway. The refusal alone was not enough: with ERROR writes from ``bic_ahb`` in the proof, a write whose address phase is taken in the last ``fab_clk`` cycle before PIX_RESET rises starts the same clear from its data phase, and ``pix_reset_rule`` failed. ``bic_ahb`` therefore also sends no clear request while PIX_RESET reads 1. With both, ``pix_reset_view`` shows that CLEAR_WAIT is never entered.
+     - ``scripts/status_clear_check.sh`` (task ``pix_reset_rule``, which fails on ``--broken refusal`` and ``--broken data-phase``), and the bench run ``resets`` for the ERROR response
    * - K2
      - In the same case, the pixel domain clears the flag at about the time BUSY falls, while the mirror in the fabric domain still holds the old value. ERROR then reads 1 for a written flag in the first transfer after the handshake, with no new event, until the mirror follows two or three ``fab_clk`` cycles later, although the specification says that the cleared bits read 0 from the next transfer on.
      - low
-     - As K1. In the same case a kept flag can also read 0 in the first transfer after the handshake and show a cycle or two later, which the specification's limit of 5 ``fab_clk`` cycles for a flag to show allows.
-     - ``scripts/status_clear_check.sh`` (task ``pix_reset_view``, expected to fail)
+     - Made with K1 in ``973fb21``, since the case no longer arises. In the same case a kept flag could also read 0 in the first transfer after the handshake and show a cycle or two later, which the specification's limit of 5 ``fab_clk`` cycles for a flag to show allows.
+     - ``scripts/status_clear_check.sh`` (task ``pix_reset_view``, every assertion with ERROR writes from ``bic_ahb``)
    * - K3
      - The testbench never enters CLEAR_WAIT (lines 128 to 131 of ``bic_status.sv`` are uncovered in ``make bench``), and with ideal synchronizers its ``clears`` run always puts the clear edge at the third edge. The README says that the wait state cannot be reached from the ports, which K1 contradicts.
      - low
-     - The proof covers the fourth edge. The ``resets`` run could write ERROR in the last ``fab_clk`` cycle of a pixel-domain reset, and again as soon as BUSY falls, with an event at the first edge after the second write.
-     - ``scripts/status_clear_check.sh``, and coverage in ``make bench``
+     - Made in ``daff62f``, without the event at the first edge. The ``resets`` run writes ERROR between STATUS reads over the end of eight pixel-domain resets and expects ERROR for every write between two reads of PIX_RESET 1. It then writes ERROR back to back from inside a reset until one is taken, which is the first write after PIX_RESET falls, commits with ENABLE 0 at once, and checks that the GEOMETRY event of a one-pixel frame is kept. No event can come at the first edge after that write: every event needs a frame under a committed configuration, COMMIT is refused while PIX_RESET reads 1, and the first start of frame after a reset is never an error. In the run, the pixel came 8 cycles after the COMMIT write's data phase (pixel cycle 14,576 against 14,568), which follows the ERROR write's. The run fails on ``bic_ahb`` of ``3a86bc6``, and passes on a copy without the data-phase term, which only the proof catches. CLEAR_WAIT stays uncovered (``bic_status.sv`` lines 133 to 136 in ``make bench`` at ``daff62f``), and ``pix_reset_view`` shows that it can no longer be entered. Whether the new case reached it on ``3a86bc6`` was not measured.
+     - ``scripts/status_clear_check.sh``, and the bench run ``resets``
    * - K4
      - The README still lists the lost event as an open limitation and says that coverage and mutants stand in ``signoff/pending``, but ``5a5b5b0`` removed those rows and ``make bench`` passes ``clears``, coverage and mutants.
      - low
-     - Not made. The README item should be replaced by K1.
+     - Made. The README no longer lists the lost event or those rows, and since ``973fb21`` it lists K1 as closed.
      - ``make bench``
 
 The change adds 12 flops on the free ``pix_clk``. The README's share of flops behind clock gates (6,497 of 6,808) was measured before it, and by count the share would be 6,497 of 6,820 (95.3%), which was not measured on a netlist.

@@ -287,6 +287,8 @@ A write to a shadow register, a table or COMMIT gets an AHB ERROR response and c
 - the pixel domain is in reset as seen from the fabric domain (STATUS.PIX_RESET);
 - STATUS.BUSY is 1: the pixel domain is still completing a commit that it received before a fabric-domain reset.
 
+A write to ERROR gets an ERROR response and changes nothing while an earlier clear is in flight or while PIX_RESET is 1 (see `Status and errors`_).
+
 FRAME_WIDTH and FRAME_HEIGHT keep whole blocks: bits 3:0 of a write are dropped, and a value outside the range is stored as the nearest bound (64, or 3,072 for the width and 1,920 for the height).
 PIX_RESET is a synchronized mirror, so it reads 1, and writes are refused, for up to 3 ``fab_clk`` cycles after ``pix_rst_n`` rises.
 A write to STATUS or POSITION is ignored with an OKAY response.
@@ -302,6 +304,8 @@ An event on a flag that is already set adds nothing to it, so you should write 1
 A write of ERROR clears the written bits in the pixel domain through a handshake.
 The cleared bits read 0 from the next transfer on, and stay hidden until the handshake completes.
 A write of ERROR while an earlier clear is still in flight gets an ERROR response.
+So does a write of ERROR while STATUS.PIX_RESET reads 1, and it changes nothing, since the pixel-domain reset clears every flag.
+A write of ERROR whose address phase is taken in the last ``fab_clk`` cycle before PIX_RESET rises gets an OKAY response, but starts no clear, for the same reason.
 
 **Clear and event in the same flag.**
 The clear request crosses into the pixel domain through a two-flop synchronizer and takes effect at one ``pix_clk`` edge, the clear edge.
@@ -522,7 +526,7 @@ The RTL, the SRAM wrappers and the models were frozen at commit ``cbcf862``.
 The outline is fixed with it: the box of 200.556 x 133.920 um (26,858 um2) and the notch given under Floorplan, with 53.9% utilization over the L at the floorplan.
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it states that reason.
 
-Four changes have been made since the freeze.
+Five changes have been made since the freeze.
 The first two, both in commit ``fd13129``, are for partial-load power, which the full pass measured at 68.1% of full load against the 55% limit (run records, Full pass).
 
 - The SRAM wrappers gained their clock gates. The six macros drew 14.5 mW of the 24.2 mW at partial load and 12.2 mW in idle, mostly clock-pin power that they draw whether or not they are enabled. The accumulator banks now take the stress unit's free clock, since their enable is only ever high while the unit's coarse gate is open, which an assertion checks.
@@ -534,5 +538,13 @@ The port registers chose between the held and the advanced beat by the accept, a
 ``stress_ready`` reaches registers only through that enable (the clock gate's enable after synthesis) and through ``stress_valid``'s next value: at most 4 cells, 3 of them other than buffers and inverters, against 11 (9) before, with 259 ps of slack at SS on the synthesized netlist with ideal clocks, against 21.5 ps (see `Logic at the ports`_).
 Behaviour at the ports is unchanged cycle for cycle, so `Stress accumulation`_ is unchanged; inside a reset that starts with a beat held and not accepted, the read place clears at the second reset edge rather than the first, as the unit's registers behind its coarse gate do.
 
-The fourth, in commit ``5a5b5b0``, the last change to ``rtl/``, answers the failing testbench run ``clears``: a GAIN_FRAME beat accepted at the first ``pix_clk`` edge after an ERROR write's data phase reached its flag one edge before the clear edge and was cleared with it, which `Status and errors`_ forbids.
+The fourth, in commit ``5a5b5b0``, answers the failing testbench run ``clears``: a GAIN_FRAME beat accepted at the first ``pix_clk`` edge after an ERROR write's data phase reached its flag one edge before the clear edge and was cleared with it, which `Status and errors`_ forbids.
 ``bic_status`` now holds the events of the last three ``pix_clk`` edges and puts them back into the cleared flags at the clear edge, since the request takes two or three edges to cross.
+
+The fifth, in commit ``973fb21``, the last change to ``rtl/``, answers row K1 of the design review (ERROR clear after the freeze).
+``bic_ahb`` took an ERROR write while PIX_RESET read 1.
+Its clear then ended on PIX_RESET without the acknowledge, which came back after the handshake had ended, and the next clear waited for it in CLEAR_WAIT and came at the fifth ``pix_clk`` edge, so an event at the first edge after that write was cleared.
+``bic_ahb`` now refuses an ERROR write while PIX_RESET reads 1, as it refuses shadow writes.
+The refusal alone left one case, which the proof through ``bic_ahb`` found: a write whose address phase is taken in the last ``fab_clk`` cycle before PIX_RESET rises meets PIX_RESET in its data phase and starts the same clear.
+``bic_ahb`` therefore also sends no clear request while PIX_RESET reads 1.
+The pixel-domain reset clears every flag, so neither change loses a clear.

@@ -36,7 +36,7 @@ All results are from closure run A (commits `5a5b5b0` and `5f60bb1`) unless the 
 | Power at full load (TT) | reported | 30.83 mW in sign-off, 13.61 mW of it in the macros (12 mW of that the limits' 2 mW for each macro) | sign-off |
 | Static IR drop per rail | at most 3% | 1.11% on VDD, 1.24% on VSS | sign-off |
 | Router markers, DRC | none | 0 markers, 0 violations | sign-off |
-| Control outputs after reset | never unknown | none unknown after both resets, zero and random inputs, on the RTL of `932210e` (equivalent to the laid-out `bic_status`, proved) | `scripts/xprop_reset.sh` (Icarus) |
+| Control outputs after reset | never unknown | none unknown after both resets, zero and random inputs, on the RTL of `932210e` (equivalent to the laid-out `bic_status`, proved) and again on `973fb21` | `scripts/xprop_reset.sh` (Icarus) |
 | Multiplier operands on invalid cycles | no toggle | no operand of any multiplier changed without a valid pixel in its stage | `scripts/operand_check.sh` |
 | Scan chains | every flop on a chain, shift clean | 8 chains of 840 to 887 flops shift a pattern clean | `scripts/scan_shift.sh` |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | sign-off coverage |
@@ -47,9 +47,9 @@ All results are from closure run A (commits `5a5b5b0` and `5f60bb1`) unless the 
 - Scan chain 0 begins at the first stage of a synchronizer, which the free tree clocks 64.6 ps after the mean. The scan input's budget counts from the mean, so the flop fails the port skew limit and hold from `scan_in[0]`. The tree stage hangs only the pixel ports' registers at the mean; it should hang each chain's end flops too, or the chain should begin elsewhere.
 - Two nets, a placement buffer driving 98 loads and a fabric table register driving 6, exceed the library's 320 ps slew limit on the extracted wires although global route's estimates read no miss. Global route now repairs with a 20% slew margin, which closure run B tests.
 - The ECO's routing repair (sizing and hold buffers, with the changed nets routed again) does not finish within its budget of 30 minutes on this block, since detailed routing redoes pin access over the whole block (run records, ECO stage). Closure run A skipped it; the stage then keeps only the flavor swaps and leakage recovery.
-- An ERROR write taken while STATUS.PIX_RESET still reads 1 can make the next clear lose an event that came after its write (design review, ERROR clear after the freeze, K1). The specification refuses shadow and COMMIT writes then, but not ERROR writes; refusing those too closes it, which is an RTL change not yet made.
+- The layout results above are from RTL before `973fb21`, which closes design review K1 (ERROR clear after the freeze): `bic_ahb` took an ERROR write while STATUS.PIX_RESET read 1, and the next clear could then lose an event that came after its write. ERROR writes are now refused while PIX_RESET reads 1, and no clear request leaves `bic_ahb` then. `make status-clear` proves the rule with ERROR writes as `bic_ahb` takes them (tasks `pix_reset_rule` and `pix_reset_view`), and the bench run `resets` checks the ERROR responses.
 - In the cycle in which `pix_rst_n` first falls, the registered `gain_ready`, `stress_valid` and `pix_out_valid` can still be high. A gain beat offered then is not accepted, and a stress beat accepted then is delivered without the rest of its block (specification, Clocks and resets). The bench run `gain_reset` offers such gain beats and passes.
-- Two mutants survive because they change nothing that the specification fixes at the ports, and a third, in the stress FIFO's `valid_next`, is equivalent at the ports outside a reset (specification, RTL freeze). The commit state machine's default branch cannot be reached from the ports with the specified reset lengths, and the bench never enters the clear handshake's wait state, which the proof of the ERROR clear reaches (design review, K3).
+- Two mutants survive because they change nothing that the specification fixes at the ports, and a third, in the stress FIFO's `valid_next`, is equivalent at the ports outside a reset (specification, RTL freeze). The commit state machine's default branch cannot be reached from the ports with the specified reset lengths, and neither can the clear handshake's wait state since `973fb21`, which the proof of the ERROR clear shows (design review, K3).
 - With each SRAM's clock stopped between accesses, its read data holds the last word, so the four-state checks no longer catch read data used two or more cycles after a read.
 - The LEF abstract gives the L by its obstructions alone, without an OVERLAP outline, since ASAP7's technology LEF does not define that layer and OpenROAD then drops every obstruction of the macro. The committed views and the integration notes' tables come from closure run A's final database, written with the constraints of `57b0a60`, since the run's own constraints gave the clock ports no driving cell; `make check-lef` and `make port-timing` pass on them.
 - The Liberty views carry delays without the 5% on-chip variation, so their port margins are larger than sign-off's (integration notes, Port timing).

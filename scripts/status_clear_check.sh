@@ -38,7 +38,7 @@ if [ "${1:-}" = "--broken" ]; then
       tasks="prove pix_reset_flags" ;;
     reset)
       original=$status
-      sed "s/recent_events <= '{default: '0};/recent_events <= recent_events;/" "$status" > "$scratch/bic_status.sv"
+      sed "s/recent_events\[\([0-2]\)\] <= '0;/recent_events[\1] <= recent_events[\1];/" "$status" > "$scratch/bic_status.sv"
       status=$scratch/bic_status.sv
       broken=$status
       tasks="prove pix_reset_flags" ;;

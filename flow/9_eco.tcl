@@ -146,11 +146,27 @@ foreach inst [$block getInsts] {
 report_power -scene typical > $build/9_eco_input_power.rpt
 set leakage_before [cell_leakage]
 
+# Worst slew at the loads of a cell's outputs, over the corners loaded
+proc load_slew {outputs} {
+  set worst 0.0
+  foreach pin_name $outputs {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} { return 1e9 }
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+
 # Recover leakage in passes from the largest slack down, so that cells on paths with less slack see
 # the earlier swaps. A swap stays only where every path through the cell keeps 15 ps of setup slack
-# at the slow corner and 5 ps of hold slack at the fast one, or its hold slack before.
+# at the slow corner and 5 ps of hold slack at the fast one, or its hold slack before, and its loads
+# stay 10 ps below the library's 320 ps slew limit. Without the slew bound, closure run C's swaps
+# left 33 pins at up to 324 ps, behind fanout buffers of 40 loads.
 set setup_margin 15.0
 set hold_margin 5.0
+set slew_ceiling 310.0
 lassign [corner_slack slow max] setup_start
 lassign [corner_slack fast min] hold_start
 set kept {}
@@ -178,7 +194,8 @@ foreach threshold {150 80 40 25} {
     dict for {name master} $swapped {
       set outputs [dict get $candidates $name]
       set hold_floor [expr {min($hold_margin, [dict get $hold_before $name])}]
-      if {[cell_slack $outputs max] < $setup_margin || [cell_slack $outputs min] < $hold_floor} { lappend undo $name }
+      if {[cell_slack $outputs max] < $setup_margin || [cell_slack $outputs min] < $hold_floor
+          || [load_slew $outputs] > $slew_ceiling} { lappend undo $name }
     }
     if {![llength $undo]} break
     foreach name $undo {

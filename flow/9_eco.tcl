@@ -230,6 +230,45 @@ set leakage_after [cell_leakage]
 puts [format "ECO: %d steps from SLVT to LVT and %d from LVT to RVT, cell leakage %.1f uW to %.1f uW at TT (%.1f%%)" \
   $to_lvt $to_rvt $leakage_before $leakage_after [expr {100.0 * ($leakage_after - $leakage_before) / $leakage_before}]]
 
+# Name the ERROR clear's history registers as the RTL does. Synthesis names the twelve bits of the
+# unpacked array recent_events[0][0] to [0][11], so the RTL comparison took element 0 for all three
+# (closure run C: recent_events[0] differs, elements 1 and 2 without a partner). Each element's D
+# must come from the element before it, or the stage stops.
+proc history_register {element bit} {
+  return [[ord::get_db_block] findInst "u_status.recent_events\\\[$element\\\]\\\[$bit\\\]_reg"]
+}
+proc reaches_d {inst source} {
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {[$iterm getInst] eq $source} { return 1 }
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+if {[history_register 0 11] ne "NULL" && [history_register 1 0] eq "NULL"} {
+  set renames {}
+  for {set bit 4} {$bit < 12} {incr bit} {
+    set inst [history_register 0 $bit]
+    if {$inst eq "NULL" || ![reaches_d $inst [history_register 0 [expr {$bit - 4}]]]} {
+      fail "bit $bit of the history register recent_events does not follow bit [expr {$bit - 4}]"
+    }
+    lappend renames $inst [expr {$bit / 4}] [expr {$bit % 4}]
+  }
+  foreach {inst element bit} $renames {
+    $inst rename "u_status.recent_events\\\[$element\\\]\\\[$bit\\\]_reg"
+  }
+  puts "ECO: [expr {[llength $renames] / 3}] history registers named after their RTL elements"
+}
+
 sta::arrivals_invalid
 report_stage 9_eco ECO
 report_power -scene typical > $build/9_eco_power.rpt

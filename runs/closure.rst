@@ -10,6 +10,7 @@ Run        Commits                                                       Reached
 first try  ``d528690`` (RTL before the ERROR clear change)               global route, then stopped for the RTL change
 A          ``5a5b5b0`` through detailed routing, ``5f60bb1`` after it     sign-off (``ECO_ROUTE_MINUTES=0``), own checks
 B          ``c0beb9b`` through the tree stage, ``d4cbd96`` after it       detailed routing, stopped unfinished    
+C          ``1c3a25b`` through the finish stage, ``2a9eb48`` after it     sign-off at ``c79db93``, own checks
 =========  ============================================================  =======================================================
 
 Run A's commit ``5f60bb1`` is ``5a5b5b0`` with the ECO stage, the checks and the make targets of ``f9412d3``, none of which is an input of a stage before the ECO.

@@ -5,8 +5,7 @@ Integration notes
 These notes tell you how to place it, join its supplies and clocks, and time it at the chip level.
 What the ports carry is in the interface description (:doc:`interface`), and the function behind them in the specification (:doc:`specification`).
 
-Unless a section says otherwise, every figure here comes from the final database of closure run A (run records, Closure run), built at commits ``5a5b5b0`` and ``5f60bb1``, and the views from it were written with the constraints of ``57b0a60``, since the run's own constraints gave the clock ports no driving cell.
-That database misses setup at SS on paths from ``stress_ready`` and the static IR drop limit, so it is not signed off, and its views carry those misses.
+Unless a section says otherwise, every figure here comes from the final database of closure run C (run records, Closure run), built at commit ``e9c021c``, and the views were written from it by ``make views``.
 
 Views
 -----
@@ -42,7 +41,7 @@ The L therefore has its corners at (0, 0), (200.556, 0), (200.556, 44.550), (110
 The abstract's ``SIZE`` is the whole box.
 Its obstructions cover the L on every metal layer, M1 to M9, and nothing in the notch, so your router can use the notch on every layer.
 If a shape of the layout reaches into the notch, the abstract obstructs that shape as well, so that it stays true of the layout, and ``make check-lef`` then fails.
-On the second pass it did, since the top rail of the last row under the notch reached 9 nm into it; the row below the notch now ends at the notch's west edge, and ``make check-lef`` passes on closure run A's abstract.
+On the second pass it did, since the top rail of the last row under the notch reached 9 nm into it; the row below the notch now ends at the notch's west edge, and ``make check-lef`` passes on closure run C's abstract.
 
 The abstract has no ``OVERLAP`` outline.
 ASAP7's technology LEF leaves the ``OVERLAP`` layer commented out, and OpenROAD, reading an abstract that names it, reports ``[WARNING ODB-0176] error: undefined layer (OVERLAP) referenced`` and drops every obstruction of the macro.
@@ -80,7 +79,7 @@ Sign-off measures the block's own drop at TT, with 2 mW counted for each SRAM.
 
 .. include:: integration_supply.inc
 
-On closure run A the block's own drop is 1.11% on VDD and 1.24% on VSS, which leaves the chip about 1.8 points of each rail's 3%. On the second pass VDD dropped 8.95% on a rail under the notch that the grid reached only at its west end.
+On closure run C the block's own drop is 2.19% on VDD and 2.29% on VSS, at a delay buffer of the pix_clk tree at (73.764, 89.37), which leaves the chip about 0.7 points of each rail's 3%. Budget your grid for that share. Closure run A, with 4,500 fewer cells, dropped 1.11% and 1.24%.
 
 Clocks
 ------
@@ -125,7 +124,7 @@ A positive margin is time that the block leaves unused.
 .. include:: integration_timing.inc
 
 Note that the Liberty views hold delays without the 5% derate, so their margins are larger than sign-off's.
-On the second pass ``stress_ready`` left 32.8 ps beyond its budget in the slow view and missed setup by 35.5 ps in sign-off; on closure run A sign-off's setup misses lie inside the block, and none is on a port path.
+On closure run C sign-off's worst setup slack at SS is +6.4 ps, inside the block, and every port path meets its budget.
 Apply your own derates to the block's arcs at the chip level, and take sign-off's figures as binding.
 The views model ``func`` only, so time scan shift from the netlist, the parasitics and ``francolin_bic_shift.sdc``.
 They list ``VDD`` and ``VSS`` as plain input pins, without ``pg_pin`` groups.

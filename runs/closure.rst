@@ -135,6 +135,74 @@ The ingest's port paths no longer lead, and the worst paths are again the normal
 The 20 ps hold margin cost 5,144 cells over the first global route of run B (56,537): the database holds 6,659 hold buffers against 1,356 in run A's global route, which will cost partial-load power, so a smaller margin on the port paths alone is the better fix.
 Run B's detailed routing was stopped before it finished, so run B has no extracted figures.
 
+Closure run C
+-------------
+
+Run C carries the fixes that run A's sign-off and run B's global route pointed to, and the RTL of ``973fb21`` (ERROR writes refused while PIX_RESET reads 1, design review K1):
+
+- The tree stage hangs the first and last flop of each pixel scan chain at the mean with the port registers (``1481f79``), so a chain that begins deep in a delayed branch no longer sets the scan input's hold and the port skew.
+- Global route repairs hold with a 10 ps margin, and the input ports' paths with 20 ps more, by lowering their minimum budgets for that repair alone (``repair_input_hold``); run B's 20 ps on every path had cost 5,144 cells.
+- Global route keeps a 20% slew margin, and placement and global route split nets of more than 40 loads.
+- The ECO's leakage recovery gives back a swap whose loads rise above 310 ps of slew (``2a9eb48``), and names the ERROR clear's history registers after their RTL elements (``e9c021c``).
+
+The stages ran from an empty build folder at ``1c3a25b`` with ``THREADS=8``. ``2063532`` and later commits change no input of a stage before the ECO, so their stamps held.
+The ECO ran three times on the same finish database, each time after a fix that sign-off or the ECO's own report asked for:
+
+1. ``1c3a25b``: setup -0.6 to +6.4 ps, but leakage recovery left 33 pins over the 320 ps slew limit (up to 324.2 ps at ``_80135_/A2``, behind ``fanout13351``, a BUFx2 driving 40 loads)::
+
+       ECO_INPUT slew 0, capacitance 0, fanout 0 violations
+       ECO slew 33, capacitance 0, fanout 0 violations
+
+2. ``2a9eb48``: slew 0; ``make signoff RECORD=1`` at ``c79db93`` then passed 28 groups and failed only ``rtl``::
+
+       SIGNOFF FAIL francolin_bic (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
+       fail registers: 1731 of 6829 registers' next states differ from the RTL: u_status.recent_events[0], u_ahb.hrdata[0], ...
+       note: 46 registers of the RTL have no partner: u_ahb.dp_word[6], u_ahb.dp_word[4], ...
+
+   Synthesis names the twelve bits of the unpacked array ``recent_events`` (``932210e``) ``recent_events[0][0]`` to ``[0][11]``, so the comparison read element 0 as twelve bits wide, and elements 1 and 2 as missing; the registers behind them then stayed unmatched.
+   Bits 4 to 11 take their D from bits 0 to 7, which a trace on the final database showed.
+
+3. ``e9c021c``: the ECO renames those eight registers after checking each one's source.
+
+Stage figures (flow reports; estimated wires through global route, extracted from the finish stage on):
+
+================  ========  ==============  =============  ==============  =====
+Stage             Cells     Setup SS (ps)   TNS (ps)       Hold FF (ps)    SLVT
+================  ========  ==============  =============  ==============  =====
+synthesis         51,700                                                   18.1%
+placement         56,809    -2.6            -5.8                           15.9%
+tree              60,192    -17.0           -80.4          +8.6            18.9%
+global route      61,074    -27.1           -420.1         +5.2            24.6%
+detailed route    61,074    -0.6            -0.6           +3.6            24.6%
+ECO               61,074    +6.4            0.0            +3.6            20.0%
+================  ========  ==============  =============  ==============  =====
+
+Detailed routing took 95 minutes at 21.3 GB and ended with no violation.
+Hold repair after the tree put in 1,336 buffers; global route put in 82, and 114 more on the input ports' paths.
+The finish stage's one setup miss (-0.6 ps, ``u_position.p1_code`` into ``u_stress.s2_high``) was closed by 11 cells on a faster flavor; the normalization's paths into ``p9_low``, run A's misses, kept 12.1 ps after routing. Leakage recovery then took 2,839 steps from SLVT to LVT and 3,947 from LVT to RVT, cell leakage 178.6 to 153.8 uW at TT (-13.9%).
+
+Sign-off of run C at ``c79db93`` (the database before the renaming, with equal timing, power and layout):
+
+=============================  =====================  =====================  ============================================
+Figure                         Closure run A          Closure run C          Cause of the change
+=============================  =====================  =====================  ============================================
+setup at SS                    -6.6 ps, 5 ends        +6.4 ps                new netlist; ECO closed the last 0.6 ps
+hold at FF                     -6.0 ps, 3 ends        +3.6 ps                chain ends hung at the mean
+hold at SS                     -0.5 ps                +24.2 ps               input ports' paths repaired with 30 ps
+port skew at SS (pix_clk)      64.6 ps                25.6 ps                chain ends hung at the mean
+slew, worst pin                371.9 ps, 28 pins      309.9 ps, none over    20% margin at global route, ECO slew bound
+clock-pin slew at TT           32.9 ps                36.1 ps
+IR drop VDD / VSS              1.11% / 1.24%          2.19% / 2.29%          see below
+power (sign-off, TT)           30.83 mW               31.94 mW               2,900 more cells
+cells, placed                  56,558                 61,074                 synthesis (+1,640), fanout limit, repair
+router markers, DRC            0, 0                   0, 0
+=============================  =====================  =====================  ============================================
+
+The worst drop lies at a delay buffer of the pix_clk tree, ``delaybuf_36_pix_clk`` at (73.764, 89.37), and stays 0.7 points inside the 3% limit; its cause was not traced further in this run.
+
+.. image:: closure_c_route.png
+
+
 Not checked
 -----------
 

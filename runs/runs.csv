@@ -31,3 +31,6 @@ closure_a_eco,2026-12-26,5f60bb1,ECO and final,56558,7648.5,-6.6,-13.1,-6.0,0,0,
 closure_a_signoff,2026-12-26,5f60bb1,sign-off,56558,7648.5,-6.6,-13.1,-5.99,0,0,22 groups pass; setup -6.6 ps on 5 ends; hold -6.0 ps (scan_in[0] into a synchronizer); port skew 64.6 ps; 28 slew misses; sdc driver on clock ports; IR 1.11% VDD 1.24% VSS; no router markers; power 30.83 mW
 closure_b_groute_try,2026-12-26,c0beb9b,global route,56537,7634.2,-66.3,-3341.2,5.1,0,,repair swapped 15 tree cells to SLVT; ingest port registers 153 ps ahead of the reference register; run again with the tree's buffers held out of repair
 closure_b_groute,2026-12-26,d4cbd96,global route,61681,8009.6,-59.0,-2754.0,12.1,0,,tree buffers held out of repair (1229); 20% slew and 20 ps hold margins cost 5144 cells; worst p8_reciprocal to p9_low again; detailed routing stopped before it finished
+closure_c_groute,2026-12-26,1c3a25b,global route,61074,8091.2,-27.1,-420.1,5.2,0,,chain ends hung at the mean; hold margin 10 ps and 20 ps more on input ports' paths (114 buffers); fanout limit 40; worst p8_reciprocal to p9_low
+closure_c_eco_first,2026-12-26,1c3a25b,ECO,61074,8091.2,6.4,0.0,3.6,0,0,finish -0.6 ps; leakage recovery left 33 slew misses up to 324.2 ps behind fanout buffers of 40 loads
+closure_c_signoff_first,2026-12-26,c79db93,sign-off,61074,8091.2,6.4,0.0,3.63,0,0,28 groups pass; rtl fails on recent_events named [0][0] to [0][11] by synthesis; IR 2.19% VDD 2.29% VSS; power 31.94 mW; partial load 55.8%

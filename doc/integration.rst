@@ -79,7 +79,7 @@ Sign-off measures the block's own drop at TT, with 2 mW counted for each SRAM.
 
 .. include:: integration_supply.inc
 
-On closure run C the block's own drop is 2.19% on VDD and 2.29% on VSS, at a delay buffer of the pix_clk tree at (73.764, 89.37), which leaves the chip about 0.7 points of each rail's 3%. Budget your grid for that share. Closure run A, with 4,500 fewer cells, dropped 1.11% and 1.24%.
+On closure run C the block's own drop is 2.19% on VDD and 2.29% on VSS, on a row in the gap between the stacked gain banks at (73.764, 89.37), which leaves the chip about 0.7 points of each rail's 3%. Budget your grid for that share. Closure run A, with 4,500 fewer cells, dropped 1.11% and 1.24%.
 
 Clocks
 ------

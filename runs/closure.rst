@@ -163,6 +163,13 @@ The ECO ran three times on the same finish database, each time after a fix that 
    Bits 4 to 11 take their D from bits 0 to 7, which a trace on the final database showed.
 
 3. ``e9c021c``: the ECO renames those eight registers after checking each one's source.
+   ``make signoff RECORD=1`` at ``9c85d11`` (views unchanged, since the renaming touches no port) then passed every group::
+
+       PASS  rtl          7 of 7 items passed, 1452 s
+               note: not a full proof: 442 of 21072 compare points rest on 20000 random cycles (u_stress.s3_weight[0][0], ...)
+       SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   Every figure of the two sign-off runs is equal, apart from the RTL simulation's run time.
 
 Stage figures (flow reports; estimated wires through global route, extracted from the finish stage on):
 
@@ -181,7 +188,7 @@ Detailed routing took 95 minutes at 21.3 GB and ended with no violation.
 Hold repair after the tree put in 1,336 buffers; global route put in 82, and 114 more on the input ports' paths.
 The finish stage's one setup miss (-0.6 ps, ``u_position.p1_code`` into ``u_stress.s2_high``) was closed by 11 cells on a faster flavor; the normalization's paths into ``p9_low``, run A's misses, kept 12.1 ps after routing. Leakage recovery then took 2,839 steps from SLVT to LVT and 3,947 from LVT to RVT, cell leakage 178.6 to 153.8 uW at TT (-13.9%).
 
-Sign-off of run C at ``c79db93`` (the database before the renaming, with equal timing, power and layout):
+Sign-off of run C at ``9c85d11``:
 
 =============================  =====================  =====================  ============================================
 Figure                         Closure run A          Closure run C          Cause of the change
@@ -198,7 +205,10 @@ cells, placed                  56,558                 61,074                 syn
 router markers, DRC            0, 0                   0, 0
 =============================  =====================  =====================  ============================================
 
-The worst drop lies at a delay buffer of the pix_clk tree, ``delaybuf_36_pix_clk`` at (73.764, 89.37), and stays 0.7 points inside the 3% limit; its cause was not traced further in this run.
+The worst drop lies at a delay buffer of the pix_clk tree, ``delaybuf_36_pix_clk`` at (73.764, 89.37), and stays 0.7 points inside the 3% limit.
+The drop map (``scripts/ir_map.py``, scale to 3%) shows it along one row from about x = 62 to 110 um at y = 89.4 um, in the 2.7 um gap between the stacked gain banks, which suggests that the grid feeds that row only near its ends; the floorplan check's rail-feed measurement was not run against this row's current, and no fix was tried.
+
+.. image:: closure_c_ir_vdd.png
 
 .. image:: closure_c_route.png
 
@@ -206,6 +216,7 @@ The worst drop lies at a delay buffer of the pix_clk tree, ``delaybuf_36_pix_clk
 Not checked
 -----------
 
-Run A's routing ECO was skipped (``ECO_ROUTE_MINUTES=0``), since in the ECO stage's test it did not finish within its budget (run records, ECO stage); ``make signoff`` with the default budget tries it first and falls back to the same flavor swaps when it does not finish.
-The ``rebuilt`` check compared the second pass's committed views with none.
-Views were then written from run A's final database with the constraints of ``57b0a60`` (``make views FINAL=...``), which give the clock ports the BUFx2; ``scripts/check_lef.py`` passed on that abstract (``LEF PASS: pins on their sides and layers, the L obstructed and the notch free``) and ``scripts/port_timing.py`` on the two Liberty views (``PORTS PASS: every port leaves its outside budget at SS and holds at FF``), and they are the committed views.
+Run A's and run C's routing ECO was skipped (``ECO_ROUTE_MINUTES=0``, the default since ``f8c690f``), since in the ECO stage's test it did not finish within its budget (run records, ECO stage).
+In run A the ``rebuilt`` check compared the second pass's committed views with none, and the views were then written from run A's final database with the constraints of ``57b0a60``. Run C's views come from its own final database through ``make views`` and pass ``rebuilt``, ``make check-lef`` and ``make port-timing``.
+Run C's stages ran once from an empty build folder; the ECO, final, GDS and view stages ran three times on the same finish database, as listed above, so no single empty-folder build of ``9c85d11`` was timed end to end.
+The cause of the drop in the gain banks' gap is read from the map only; it was not confirmed by a run.

@@ -4,56 +4,57 @@ francolin-bic is the OLED burn-in compensation block of a tablet display driver.
 It handles one pixel per clock at 1.0625 GHz: it weights each pixel's stress into per-block sums that leave on a stream to the compensation-memory controller, and it multiplies each pixel by a gain interpolated from per-block gains that the controller sends back.
 It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 50,000 cells.
 
-![Routed layout of closure run A, supply grid hidden](runs/closure_a_route.png)
+![Routed layout of closure run C, supply grid hidden](runs/closure_c_route.png)
 
-**Status: not signed off.** The last complete sign-off is closure run A (run records, Closure run): `make signoff` stages from commit `5a5b5b0` through detailed routing and `5f60bb1` after it, `ECO_ROUTE_MINUTES=0`, `THREADS=8`.
-It ended SIGNOFF FAIL with 22 groups passing.
-Closed since the second pass: setup behind `stress_ready` (the stress FIFO's port stage, `5955c36`), static IR drop (1.11% on VDD and 1.24% on VSS, from 8.95%), the two router markers at the gain banks (none left), the flow's timing against sign-off's (equal on the same database), hold repair after the tree (1,307 buffers, from 4,893), and the clock-path slew at the hung gates.
-Open: setup at SS by 6.6 ps on 5 endpoints in the normalization, partial-load power at 55.9% of full load, hold at FF by 6.0 ps and port skew at 64.6 ps on the first flop of scan chain 0, 28 pins over the library's slew limit on two nets, the clock ports' driving cell in run A's constraints, and views that no build of one commit has rebuilt, each in `signoff/pending` with its cause.
-Closure run B, with the clock ports' driving cell, buffered clock pins and the tree held out of repair at global route, reached global route (-59.0 ps after repair, hold +12.1 ps, no overflow) and was stopped in detailed routing.
+**Status: SIGNOFF PASS at 9c85d11, with one limit of the specification missed by the project's own power check.** The last complete sign-off is closure run C (run records, Closure run): `make signoff RECORD=1` at commit `9c85d11`, from a build whose stages ran from an empty folder at `1c3a25b` (no stage input differs up to `2063532`) with the ECO of `e9c021c`, `THREADS=8`.
+It ended `SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
+Every timing, clock, slew, IR, routing, DRC, LVS, equivalence, bench, coverage and mutant group of sign-off passes on it: setup +6.4 ps at SS, hold +3.6 ps at FF, port skew 25.6 ps at SS, no pin over the slew limit, static IR drop 2.19% on VDD and 2.29% on VSS, no router marker.
+Still open: partial-load power at 55.8% of full load against 55% (the project's own check, `make power-ratios`), in `signoff/pending` with its cause.
 Flat timing across a hierarchy does not apply: the block is hardened flat, with no partition inside it.
 
 ## Targets and results
 
-All results are from closure run A (commits `5a5b5b0` and `5f60bb1`) unless the row says otherwise.
+All results are from closure run C (sign-off at commit `9c85d11`) unless the row says otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock (pix_clk, SS, 5% OCV, 28 ps uncertainty) | 941 ps | setup -6.6 ps at SS on 5 endpoints (missed), hold -6.0 ps at FF on 3 endpoints (missed) | sign-off |
-| Scan shift (fab_clk and pix_clk at 200 MHz) | met | setup +494.6 ps at SS, hold -6.0 ps at FF (the same scan input, missed) | sign-off, mode shift |
-| Port skew at port registers | 47.05 ps | 64.6 ps at SS at pix_clk, 1 of 455 port registers over (missed) | sign-off |
-| Clock-pin slew (TT) | 60 ps | 32.9 ps | sign-off |
-| Clock-path slew (SS) | 90 ps | 101.9 ps at the root buffer's input, every other tree pin below 90 ps (missed) | `make clock-report` |
+| Clock (pix_clk, SS, 5% OCV, 28 ps uncertainty) | 941 ps | setup +6.4 ps at SS, hold +3.6 ps at FF (met) | sign-off |
+| Scan shift (fab_clk and pix_clk at 200 MHz) | met | setup +408.2 ps at SS, hold +3.6 ps at FF | sign-off, mode shift |
+| Port skew at port registers | 47.05 ps | 25.6 ps at SS at pix_clk, 0 of 455 port registers over | sign-off |
+| Clock-pin slew (TT) | 60 ps | 36.1 ps | sign-off |
+| Clock-path slew (SS) | 90 ps | 81.7 ps at SS, every tree pin below 90 ps | `make clock-report` |
+| Slew and capacitance | Liberty limits | no pin over; worst slew 309.9 ps at SS against 320 ps | sign-off |
 | Latency, port to port | at most 20 cycles, fixed | 13 cycles, checked on every pixel of every run | bench, all runs |
 | Pixel rate at full load | 849.3 Mpixel/s | 850.17 Mpixel/s | bench `+test=workload` |
-| Cells | about 50,000 | 50,060 at synthesis, 56,558 after the tree, repair and routing | closure run A |
+| Cells | about 50,000 | 51,700 at synthesis, 61,074 after the tree, repair and routing | closure run C |
 | Outline | 200.556 x 133.920 um box, at most 26,859 um2 | 26,858.5 um2, notch 90.2 x 89.4 um | sign-off goal |
-| Utilization over the L | 54% at the start | 54.2% at the floorplan, 61.3% after routing | closure run A |
+| Utilization over the L | 54% at the start | 55.1% at the floorplan, 63.8% after routing | closure run C |
 | Flops behind clock gates | at least 92% | 95.4% (6,502 of 6,817) | `scripts/gating_vt.tcl` |
-| SLVT share of cells | at most 28% | 22.5% (12,742 of 56,558) | `scripts/gating_vt.tcl` |
-| Idle power / full load (standard cells, TT) | at most 15% | 11.7% | `scripts/power_ratios.sh` |
-| Partial-load power / full load (TT) | at most 55% | 55.9% on total power (missed), 54.2% on standard cells | `scripts/power_ratios.sh` |
-| Power at full load (TT) | reported | 30.83 mW in sign-off, 13.61 mW of it in the macros (12 mW of that the limits' 2 mW for each macro) | sign-off |
-| Static IR drop per rail | at most 3% | 1.11% on VDD, 1.24% on VSS | sign-off |
+| SLVT share of cells | at most 28% | 20.0% (12,193 of 61,074) | `scripts/gating_vt.tcl` |
+| Idle power / full load (standard cells, TT) | at most 15% | 11.5% | `scripts/power_ratios.sh` |
+| Partial-load power / full load (TT) | at most 55% | 55.8% on total power (missed), 54.2% on standard cells | `scripts/power_ratios.sh` |
+| Power at full load (TT) | reported | 31.94 mW in sign-off, 13.61 mW of it in the macros (12 mW of that the limits' 2 mW for each macro) | sign-off |
+| Static IR drop per rail | at most 3% | 2.19% on VDD, 2.29% on VSS | sign-off |
 | Router markers, DRC | none | 0 markers, 0 violations | sign-off |
-| Control outputs after reset | never unknown | none unknown after both resets, zero and random inputs, on the RTL of `932210e` (equivalent to the laid-out `bic_status`, proved) and again on `973fb21` | `scripts/xprop_reset.sh` (Icarus) |
+| Control outputs after reset | never unknown | none unknown after both resets, zero and random inputs | `scripts/xprop_reset.sh` (Icarus) |
 | Multiplier operands on invalid cycles | no toggle | no operand of any multiplier changed without a valid pixel in its stage | `scripts/operand_check.sh` |
 | Scan chains | every flop on a chain, shift clean | 8 chains of 840 to 887 flops shift a pattern clean | `scripts/scan_shift.sh` |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | sign-off coverage |
 
 ## Known limitations
 
-- Setup misses by 6.6 ps at SS on paths from `p8_reciprocal` into the normalization's `p9_low`, between two branches below the upsampling's coarse gate whose clocks differ by one of the tree's delay buffers. The paths are mostly SLVT, so the ECO's flavor swaps cannot help; a tree stage that balances the two gates, or useful skew at the capturing gate, would.
-- Scan chain 0 begins at the first stage of a synchronizer, which the free tree clocks 64.6 ps after the mean. The scan input's budget counts from the mean, so the flop fails the port skew limit and hold from `scan_in[0]`. The tree stage hangs only the pixel ports' registers at the mean; it should hang each chain's end flops too, or the chain should begin elsewhere.
-- Two nets, a placement buffer driving 98 loads and a fabric table register driving 6, exceed the library's 320 ps slew limit on the extracted wires although global route's estimates read no miss. Global route now repairs with a 20% slew margin, which closure run B tests.
-- The ECO's routing repair (sizing and hold buffers, with the changed nets routed again) does not finish within its budget of 30 minutes on this block, since detailed routing redoes pin access over the whole block (run records, ECO stage). Closure run A skipped it; the stage then keeps only the flavor swaps and leakage recovery.
-- The layout results above are from RTL before `973fb21`, which closes design review K1 (ERROR clear after the freeze): `bic_ahb` took an ERROR write while STATUS.PIX_RESET read 1, and the next clear could then lose an event that came after its write. ERROR writes are now refused while PIX_RESET reads 1, and no clear request leaves `bic_ahb` then. `make status-clear` proves the rule with ERROR writes as `bic_ahb` takes them (tasks `pix_reset_rule` and `pix_reset_view`), and the bench run `resets` checks the ERROR responses.
+- Partial load draws 55.8% of full-load power against the specification's 55% (`make power-ratios` fails; run records, Power ratios). The clock tree's free branches run through the gaps between line bursts and the SRAMs leak in every run; gating higher in the pix_clk tree over branches with no pixel in flight would need an RTL change, which was not made.
+- Setup at SS has 6.4 ps to spare, on the gain sum (`p5_gain` into `p6_term`). The normalization's paths from `p8_reciprocal` into `p9_low`, which missed in closure run A, keep 12 ps after routing, but still run between two gated branches whose clocks differ by about 80 ps against the path (global route of closure run C), since the tree builder balances gated branches coarsely. The finish stage's one miss (-0.6 ps, `u_position.p1_code` into `u_stress.s2_high`) was closed by the ECO's faster flavors on 11 cells.
+- The static IR drop rose from 1.11% (closure run A) to 2.19% on VDD and 2.29% on VSS, leaving the chip 0.7 points of each rail's 3%. The drop map shows it along one row in the 2.7 um gap between the stacked gain banks, where the tree placed delay buffers; the grid seems to feed that row only near its ends, which was read from the map and not confirmed.
+- Synthesis names the bits of the unpacked array `recent_events` in `bic_status` `recent_events[0][0]` to `[0][11]`, and sign-off's RTL comparison then fails. The ECO stage renames those eight registers after checking each one's source; another unpacked array register would need the same.
+- Synthesis maps for delay and is not stable against text changes: `932210e` and `973fb21` gave 1,640 more cells than closure run A's netlist (51,700 against 50,060).
+- The ECO's routing repair (sizing and hold buffers, with the changed nets routed again) did not finish on this block, since detailed routing redoes pin access over the whole block (run records, ECO stage); `ECO_ROUTE_MINUTES` is 0 by default, and the ECO keeps only flavor swaps, leakage recovery and the renaming.
+- `973fb21` gates the ERROR clear request while PIX_RESET reads 1. Only the proof (`make status-clear`) covers that gate; the bench cannot see it, and no mutant lands in it. `make status-clear` writes no counterexample traces (`aigsmt none`), since the installed `yosys-witness` crashed converting the PDR engine's traces, and it names a failed assertion from the witness map.
 - In the cycle in which `pix_rst_n` first falls, the registered `gain_ready`, `stress_valid` and `pix_out_valid` can still be high. A gain beat offered then is not accepted, and a stress beat accepted then is delivered without the rest of its block (specification, Clocks and resets). The bench run `gain_reset` offers such gain beats and passes.
 - Two mutants survive because they change nothing that the specification fixes at the ports, and a third, in the stress FIFO's `valid_next`, is equivalent at the ports outside a reset (specification, RTL freeze). The commit state machine's default branch cannot be reached from the ports with the specified reset lengths, and neither can the clear handshake's wait state since `973fb21`, which the proof of the ERROR clear shows (design review, K3).
 - With each SRAM's clock stopped between accesses, its read data holds the last word, so the four-state checks no longer catch read data used two or more cycles after a read.
-- The LEF abstract gives the L by its obstructions alone, without an OVERLAP outline, since ASAP7's technology LEF does not define that layer and OpenROAD then drops every obstruction of the macro. The committed views and the integration notes' tables come from closure run A's final database, written with the constraints of `57b0a60`, since the run's own constraints gave the clock ports no driving cell; `make check-lef` and `make port-timing` pass on them.
+- The LEF abstract gives the L by its obstructions alone, without an OVERLAP outline, since ASAP7's technology LEF does not define that layer and OpenROAD then drops every obstruction of the macro.
 - The Liberty views carry delays without the 5% on-chip variation, so their port margins are larger than sign-off's (integration notes, Port timing).
-- Synthesis maps for delay and is not stable against text changes: `932210e` rewrote the ERROR clear's event history for Icarus without changing its registers, and its netlist differs from the one that the closure runs laid out.
 - The SRAM macros have a typical-only timing view, timed with a 10% derate, so slack, power and IR drop at the macros are estimates.
 
 ## Layout of the repository
@@ -85,7 +86,7 @@ From an empty build folder `make ci` took about 20 minutes on this machine with 
 `make stress-port` compares the stress FIFO's port stage with the FIFO as frozen, by proof and co-simulation, and `make status-clear` proves the ERROR clear's rule; both are among the own checks, and their broken copies among the bad inputs. `make check-lef` holds the LEF abstract to its pin sides and layers and to the L, `make port-timing` reads the port timing of both Liberty views against the budgets, and `make power-report` writes the power ratios' run record after `make power-ratios`.
 After `make signoff`, `make hand-off RUN_NAME=... RUN_COMMIT=...` writes the views again, runs those checks, commits the LEF and Liberty views into `views/`, and rewrites the integration notes' tables and the power ratios' run record from that run.
 `make signoff` rebuilds everything through the GDS and the hand-off views, then runs the whole sign-off beside the own checks, and fails at the end if any of them failed. With `RECORD=1` sign-off writes the run's figures into `runs/signoff.csv` (`--record`); without it, its `record` check compares them with the committed file.
-The whole sign-off took about 20 minutes on this machine in the second pass; the flow from synthesis to the final database takes about three and a half hours with `THREADS=8`, half of it in detailed routing.
+The whole sign-off took about 25 minutes on this machine in closure run C (its RTL comparison alone 24 minutes); the flow from synthesis to the final database took about three hours with `THREADS=8` in that run, 95 minutes of it in detailed routing.
 
 Stages of the flow are separate make targets (`synth`, `floorplan`, `power`, `global`, `place`, `cts`, `groute`, `route`, `finish`, `eco`, `final`, `gds`, `views`), each saving a database under `build/flow/`; a stage is redone only when the content of its inputs changes.
 The `eco` stage first tries a routing repair in a session of its own, which is stopped after `ECO_ROUTE_MINUTES` (0 by default, which skips it, since on this block its detailed route had not finished after 65 minutes, run records, ECO stage); its flavor swaps and leakage recovery then run on the repaired database, or on the finish database if the repair was skipped, stopped or failed, and its `ECO` lines say which.

@@ -94,18 +94,16 @@ Do not edit a flow script while its stage runs: OpenROAD reads the script as it 
 
 ## Release 1.0
 
-Release 1.0 is not made, since the block is not signed off: it needs one `make signoff` from a clean checkout at the release commit that gives SIGNOFF PASS with `runs/signoff.csv` as committed, and `signoff run signoff/francolin_bic.toml --release` passing.
-Neither has been run at one commit.
-`signoff run signoff/francolin_bic.toml --release` on closure run A's build (commit `5f60bb1`) gave `SIGNOFF FAIL francolin_bic (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical, sdc, rebuilt`, where routing and IR failed only on stale pending rows and sdc on the clock ports' driving cell of that run's constraints.
-`make views` writes every view into `build/flow/views/` (or from another build's final database with `FINAL=DIR`); the LEF abstract and the Liberty views at SS and FF are committed in `views/`, written from closure run A's final database with the constraints of `57b0a60`.
+Release 1.0 is not made. The sign-off command passes at `9c85d11`, but one limit of the specification, partial-load power, is still missed by the project's own check, so `make signoff` fails as a target.
+
+- `make signoff RECORD=1` at `9c85d11` (closure run C's build): `SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record`; the target ended `SIGNOFF TARGET FAIL: own-checks, on make power-ratios alone (POWER FAIL: partial-load power is 55.8% of full load, above 55%); every other own check and every check on its bad input passed`.
+- `signoff run signoff/francolin_bic.toml --release` at `3cae5b8`, which adds the recorded `runs/signoff.csv` and nothing else, on the same build: `SIGNOFF PASS francolin_bic: 30 passed; not applicable: frozen, antenna, levels, faults`.
+- Neither ran from a clean checkout with an empty build folder at one commit: the stages ran from an empty folder at `1c3a25b`, and the ECO and later stages again at `e9c021c` (run records, Closure run).
+
+`make views` writes every view into `build/flow/views/` (or from another build's final database with `FINAL=DIR`): GDS, LEF abstract, Liberty at SS and FF, the scan-inserted netlist, SPEF at SS and FF, and the SDC of each mode.
+The LEF abstract and the Liberty views committed in `views/` are closure run C's, and sign-off's `rebuilt` group found them equal to the rebuilt ones.
 Open items, each in `signoff/pending` with its cause:
 
 | Item | Figure | Run |
 |---|---|---|
-| setup at SS | -6.6 ps on 5 endpoints, the normalization's `p9_low` | closure run A |
-| hold at FF and SS, func and shift | -6.0 ps on 3 endpoints, `scan_in[0]` into a synchronizer | closure run A |
-| port skew at SS | 64.6 ps against 47.05 ps, the same flop | closure run A |
-| slew at SS, TT and FF, func and shift | up to 28 pins over 320 ps, worst 371.9 ps | closure run A |
-| committed views rebuilt | not rebuilt by a build of one commit | closure run A |
-| partial-load power | 55.9% of full load against 55% | closure run A |
-
+| partial-load power | 55.8% of full load on total power against 55% (54.2% on standard cells) | closure run C, `make power-ratios` |

@@ -34,3 +34,5 @@ closure_b_groute,2026-12-26,d4cbd96,global route,61681,8009.6,-59.0,-2754.0,12.1
 closure_c_groute,2026-12-26,1c3a25b,global route,61074,8091.2,-27.1,-420.1,5.2,0,,chain ends hung at the mean; hold margin 10 ps and 20 ps more on input ports' paths (114 buffers); fanout limit 40; worst p8_reciprocal to p9_low
 closure_c_eco_first,2026-12-26,1c3a25b,ECO,61074,8091.2,6.4,0.0,3.6,0,0,finish -0.6 ps; leakage recovery left 33 slew misses up to 324.2 ps behind fanout buffers of 40 loads
 closure_c_signoff_first,2026-12-26,c79db93,sign-off,61074,8091.2,6.4,0.0,3.63,0,0,28 groups pass; rtl fails on recent_events named [0][0] to [0][11] by synthesis; IR 2.19% VDD 2.29% VSS; power 31.94 mW; partial load 55.8%
+closure_c_signoff,2026-12-26,9c85d11,sign-off,61074,8091.2,6.4,0.0,3.63,0,0,SIGNOFF PASS 29 groups; ECO names recent_events after the RTL; IR 2.19% VDD 2.29% VSS; power 31.94 mW; own check power-ratios fails (partial load 55.8%)
+closure_c_release,2026-12-26,3cae5b8,sign-off --release,61074,8091.2,6.4,0.0,3.63,0,0,SIGNOFF PASS 30 groups including record against the committed runs/signoff.csv

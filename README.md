@@ -96,7 +96,7 @@ Do not edit a flow script while its stage runs: OpenROAD reads the script as it 
 
 Release 1.0 is not made. The sign-off command passes at `9c85d11`, but one limit of the specification, partial-load power, is still missed by the project's own check, so `make signoff` fails as a target.
 
-- `make signoff RECORD=1` at `9c85d11` (closure run C's build): `SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record`; the target ended `SIGNOFF TARGET FAIL: own-checks, on make power-ratios alone (POWER FAIL: partial-load power is 55.8% of full load, above 55%); every other own check and every check on its bad input passed`.
+- `make signoff RECORD=1` at `9c85d11` (closure run C's build): `SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record`; the target ended `SIGNOFF TARGET FAIL: own-checks`, on `make power-ratios` alone (`POWER FAIL: partial-load power is 55.8% of full load, above 55%`); every other own check passed, and every check failed on its bad input (`TEST PASS: every check caught its bad input`).
 - `signoff run signoff/francolin_bic.toml --release` at `3cae5b8`, which adds the recorded `runs/signoff.csv` and nothing else, on the same build: `SIGNOFF PASS francolin_bic: 30 passed; not applicable: frozen, antenna, levels, faults`.
 - Neither ran from a clean checkout with an empty build folder at one commit: the stages ran from an empty folder at `1c3a25b`, and the ECO and later stages again at `e9c021c` (run records, Closure run).
 

@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 # Estimate clock wires on M5, where the tree is routed, in place of the platform's average of all layers
 set_wire_rc -clock -layer M5
 
+dump_step 6_cts read
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -30,6 +31,7 @@ foreach inst [macro_insts] {
   $pin disconnect
 }
 puts "CTS: [dict size $macro_gates] SRAM clock gates held off the tree"
+dump_step 6_cts srams_off
 
 # Take the ungated registers behind the pixel ports off the clock as well. The tree builder puts them
 # at the end of the delay chains that match the gated branches, well after the registers' mean.
@@ -66,11 +68,13 @@ foreach inst [lsort -unique [concat [port_registers $pix_ports_in in] [port_regi
 }
 puts "CTS: [llength $port_clock_pins] ungated pixel port registers held off the tree"
 puts "CTS: [llength [concat {*}[dict values $gated_port_pins]]] gated pixel port registers under [dict size $gated_port_pins] gates held off it"
+dump_step 6_cts ports_off
 
 # Build both trees, with delay buffers that bring gated branches to the latency of the free ones
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_$primary_tag \
   -sink_clustering_enable -repair_clock_nets
+dump_step 6_cts tree
 
 # Time the tree as built
 set_propagated_clock [all_clocks]
@@ -107,6 +111,7 @@ foreach port {pix_clk fab_clk} {
   }
   puts "CTS: $port driven by a buffer at its pin, $repeaters repeaters"
 }
+dump_step 6_cts clock_port_buffers
 
 # Hang each SRAM's clock gate on a tree net that arrives ahead of the registers' mean, and put a
 # buffer of its own beside the macro's pin. The early clock gives the read path, the longest from
@@ -149,6 +154,7 @@ dict for {name gate} $macro_gates {
     -location [list [expr {($pin_x + [macro_pin_side $name] * 3 * $dbu) / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name ${name}_clock_buffer -net_name ${name}_clock
 }
+dump_step 6_cts srams_hung
 
 # Hang the ungated pixel port registers in groups, each through a buffer at its centre, on tree nets
 # one buffer delay ahead of the registers' mean
@@ -174,6 +180,7 @@ foreach group [pin_groups $port_clock_pins 20 24] {
   incr index
 }
 puts "CTS: [llength $port_clock_pins] port registers hung in $index groups"
+dump_step 6_cts ports_hung
 
 # Hang the gated ones the same way on tree nets below their own gate, and let a gate that clocks
 # nothing else move as well
@@ -207,6 +214,7 @@ dict for {gate_name pins} $gated_port_pins {
   }
 }
 puts "CTS: all port registers hung in $index groups, $moving gates that clock nothing else may move"
+dump_step 6_cts gated_ports_hung
 
 # Move each gate and buffer to another tap while its pins miss their target by 8 ps or more,
 # counting from the delay between its tap and its pins as last measured, and keep its best tap.
@@ -286,7 +294,9 @@ proc report_items {} {
 set clock_slew_target_ps 75
 puts "CTS: [size_clock_drivers $clock_slew_target_ps] clock drivers upsized"
 
+dump_step 6_cts sized
 retap_items
+dump_step 6_cts retapped
 
 # Put delay buffers ahead of a port group's buffer while its registers stay 25 ps or more early,
 # since a gated branch can end early with no later net near the group. The first delay buffer
@@ -322,6 +332,7 @@ for {set stage 1} {$stage <= 4} {incr stage} {
   estimate_parasitics -placement
 }
 puts "CTS: $delays delay buffers ahead of early port groups"
+dump_step 6_cts port_delays
 report_items
 
 # Read the constraints again, so that port budgets count from the built tree
@@ -337,20 +348,27 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
 report_stage 6_cts_built CTS_BUILT
+dump_step 6_cts built
 
 # Legalize the tree, then repair setup, with both corners in the session so that hold repair keeps setup
 detailed_placement
 estimate_parasitics -placement
+dump_step 6_cts tree_legalized
 repair_design
+dump_step 6_cts repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 50 -verbose
+dump_step 6_cts setup_repaired
 detailed_placement
 estimate_parasitics -placement
+dump_step 6_cts setup_legalized
 
 # Move the gates and buffers between taps again, since repair and legalization shift the tree's arrivals
 puts "CTS: [size_clock_drivers $clock_slew_target_ps] clock drivers upsized after repair"
+dump_step 6_cts sized_again
 retap_items
 report_items
 report_port_registers pix_clk $pix_ports_in $pix_ports_out 30
+dump_step 6_cts retapped_again
 
 # Read the constraints once more, since repair and the moves shift the mean that the budgets count from
 read_constraints_on_wires {estimate_parasitics -placement}
@@ -358,10 +376,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Repair hold with margin for flat timing, and the SRAM pins' 50 ps of hold at every corner
 repair_timing -hold -hold_margin 10 -setup_margin 50 -max_buffer_percent 20 -verbose
+dump_step 6_cts hold_repaired
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+dump_step 6_cts hold_legalized
 
 estimate_parasitics -placement
 report_stage 6_cts CTS

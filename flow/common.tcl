@@ -66,3 +66,16 @@ proc save_stage {name} {
   write_db $build/$name.odb
   puts "FLOW: wrote $build/$name.odb"
 }
+
+# With STEP_DUMPS set, write the database after a step of a stage, numbered in order, so that two
+# runs of one stage from equal inputs can be compared step by step. It changes nothing in the design.
+set step_count 0
+proc dump_step {stage name} {
+  global build step_count
+  if {![info exists ::env(STEP_DUMPS)] || $::env(STEP_DUMPS) eq ""} return
+  incr step_count
+  file mkdir $build/steps
+  set path [format "%s/steps/%s_%02d_%s.odb" $build $stage $step_count $name]
+  write_db $path
+  puts "FLOW: step $step_count of $stage, wrote $path"
+}

@@ -54,7 +54,7 @@ foreach chain {0 1 2 3 4 5} {
 set pix_net [[$block findBTerm pix_clk] getNet]
 set port_clock_pins {}
 set gated_port_pins {}
-foreach inst [lsort -unique [concat [port_registers $pix_ports_in in] [port_registers $pix_ports_out out]]] {
+foreach inst [by_name [concat [port_registers $pix_ports_in in] [port_registers $pix_ports_out out]]] {
   set iterm [clock_iterm $inst]
   if {$iterm eq "" || [$iterm getNet] eq "NULL" || [regexp {^ICG} [[$inst getMaster] getName]]} continue
   if {[$iterm getNet] eq $pix_net} {
@@ -190,6 +190,7 @@ dict for {gate_name pins} $gated_port_pins {
   set gate_net [[[$gate findITerm GCLK] getNet] getName]
   set taps [tap_table $gate_net port_clock_buffer_*]
   set others [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] > 1}]
+  set gate_buffers {}
   foreach group [pin_groups $pins 20 24] {
     lassign [pins_center $group] x y
     set tap [nearest_tap $taps $x $y [expr {$mean - $port_buffer_ps}] $gated_reach_um $hung]
@@ -203,13 +204,26 @@ dict for {gate_name pins} $gated_port_pins {
     foreach iterm $group { $iterm connect $net }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend gate_buffers $buffer
     lappend hang_items [list port_clock_buffer_$index A \
       [lmap iterm $group {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] 0.0 $gate_net $gated_reach_um]
     incr index
   }
   if {!$others} {
+    # Put a gate that clocks nothing but port groups at the centre of their buffers, and tap it
+    # near there at the arrival that it had. Left where the placer put it for its old sinks, one gate
+    # drove its two groups over 95 um of wire at 101 ps of slew at its top size.
+    set clk [$gate findITerm CLK]
+    set arrival [pin_arrival $clk]
+    set root [branch_root [$clk getNet]]
+    lassign [pins_center [lmap buffer $gate_buffers {$buffer findITerm A}]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set tap [nearest_tap [tap_table [$root getName] port_clock_buffer_*] $x $y $arrival $reach_um $hung]
+    if {$tap ne ""} { $clk connect $tap }
+    dict incr hung [[$clk getNet] getName]
     lappend hang_items [list $gate_name CLK [lmap iterm $pins {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
-      0.0 [[branch_root [[$gate findITerm CLK] getNet]] getName] $reach_um]
+      0.0 [$root getName] $reach_um]
     incr moving
   }
 }
@@ -290,12 +304,14 @@ proc report_items {} {
 }
 
 # Size the gates and buffers above the hung groups for their loads, below the clock-path slew limit
-# with room for the difference between estimated and extracted wires
-set clock_slew_target_ps 75
+# of 90 ps with room for the difference between estimated and extracted wires: at 75 ps here, a
+# port buffer's input read 92.8 ps at SS on the routed wires of one build. Size again after each
+# round of moves between taps, since a move loads a net that was sized without it.
+set clock_slew_target_ps 65
 puts "CTS: [size_clock_drivers $clock_slew_target_ps] clock drivers upsized"
-
 dump_step 6_cts sized
 retap_items
+puts "CTS: [size_clock_drivers $clock_slew_target_ps] clock drivers upsized after the moves"
 dump_step 6_cts retapped
 
 # Put delay buffers ahead of a port group's buffer while its registers stay 25 ps or more early,
@@ -366,6 +382,7 @@ dump_step 6_cts setup_legalized
 puts "CTS: [size_clock_drivers $clock_slew_target_ps] clock drivers upsized after repair"
 dump_step 6_cts sized_again
 retap_items
+puts "CTS: [size_clock_drivers $clock_slew_target_ps] clock drivers upsized after the moves"
 report_items
 report_port_registers pix_clk $pix_ports_in $pix_ports_out 30
 dump_step 6_cts retapped_again

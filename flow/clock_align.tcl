@@ -113,7 +113,7 @@ proc branch_root {net} {
 
 # Report how far the registers behind the ports lie from their clock's mean arrival
 proc report_port_registers {clock ports_in ports_out tolerance_ps} {
-  set registers [lsort -unique [concat [port_registers $ports_in in] [port_registers $ports_out out]]]
+  set registers [by_name [concat [port_registers $ports_in in] [port_registers $ports_out out]]]
   set mean [mean_clock_arrival $clock slow]
   set count 0
   set outside 0
@@ -202,11 +202,12 @@ proc pin_groups {iterms tile_um most} {
   foreach iterm $iterms {
     lassign [center $iterm] x y
     dict lappend tiles [list [expr {int($x / ($tile_um * $dbu))}] [expr {int($y / ($tile_um * $dbu))}]] \
-      [list $y $iterm]
+      [list $y $x $iterm]
   }
   set groups {}
   foreach tile [lsort [dict keys $tiles]] {
-    set sorted [lmap item [lsort -integer -index 0 [dict get $tiles $tile]] {lindex $item 1}]
+    # In y order, and in x order within a row, so that pins on one row fall into groups by place
+    set sorted [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $tiles $tile]]] {lindex $item 2}]
     set count [expr {int(ceil([llength $sorted] / double($most)))}]
     set size [expr {int(ceil([llength $sorted] / double($count)))}]
     for {set first 0} {$first < [llength $sorted]} {incr first $size} {
@@ -240,7 +241,7 @@ proc clock_drivers {clock_port} {
       }
     }
   }
-  return [lsort -unique $drivers]
+  return [by_name $drivers]
 }
 
 # Return the highest slew in ps at the input pins on an instance's output net

@@ -52,6 +52,16 @@ proc apply_dont_use {} {
   foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
 }
 
+# Return database objects in the order of their names, each once. Sorting the objects themselves
+# orders them by the text of their handles, which holds their memory addresses and so changes from
+# one run to the next: the tree stage of two builds from one placement hung its port groups in a
+# different order, and their trees differed from there on.
+proc by_name {objects} {
+  set named {}
+  foreach object $objects { dict set named [$object getName] $object }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc macro_insts {{master_name *}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -192,10 +192,14 @@ $(VIEWS)/$(TOP).lef: $(FINAL)/final.odb flow/view_abstract.tcl $(LATE)
 	$(VIEW_RUN) flow/view_abstract.tcl > $(BUILD)/views_abstract.log 2>&1 || { tail -20 $(BUILD)/views_abstract.log; exit 1; }
 	@grep -h '^VIEWS' $(BUILD)/views_abstract.log
 
-# Each Liberty view comes from a session with its own corner alone
-$(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(FINAL)/final_%.spef flow/view_liberty.tcl $(LATE) $(SDC)
+# Each Liberty view comes from a session with its own corner alone. The session writes the model, which
+# has no derates, and the port figures with and without them, from which the sign-off derates are put in.
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(FINAL)/final_%.spef flow/view_liberty.tcl scripts/view_derates.py $(LATE) $(SDC)
 	@mkdir -p $(VIEWS)
+	@rm -f $@
 	VIEW_CORNER=$* $(VIEW_RUN) flow/view_liberty.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -20 $(BUILD)/views_$*.log; exit 1; }
+	python3 scripts/view_derates.py $* $(BUILD)/views_$*_model.lib $(BUILD)/views_$*_figures.tsv $@ >> $(BUILD)/views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/views_$*.log; exit 1; }
 	@grep -h '^VIEWS' $(BUILD)/views_$*.log
 
 $(VIEWS)/$(TOP)_%.sdc: $(FINAL)/final.odb $(FINAL)/final_slow.spef $(FINAL)/final_fast.spef flow/view_sdc.tcl $(LATE) $(SDC)

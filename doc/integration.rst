@@ -94,7 +94,7 @@ The table gives, in ps, the insertion delays of the clock report (``make clock-r
 .. include:: integration_clocks.inc
 
 The Liberty views are written with the clock ports undriven, because a driving cell in the constraints would add its delay to every arc of the view.
-Their insertion delay is therefore lower than in the table: each view gives it in its clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, and the mean at the registers in its second line.
+Their insertion delay is therefore lower than in the table: each view gives it, with the early and the late derate, in its clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, and the mean at the registers in its third line.
 Your chip-level timing adds the delay of whatever drives the block's clock pins.
 
 Port timing
@@ -123,9 +123,11 @@ A positive margin is time that the block leaves unused.
 
 .. include:: integration_timing.inc
 
-Note that the Liberty views hold delays without the 5% derate, so their margins are larger than sign-off's.
+The Liberty views carry the specification's 5% on-chip variation, and 10% on the SRAM macros, as sign-off applies it.
+The delays of the slow view carry the late derates and those of the fast view the early derates, while each setup or hold constraint carries the derates of its own check.
+Set the derates of the block instance to 1.0 (``set_timing_derate`` on that instance), so that the chip-level timing does not derate the block's arcs again, and keep your own derates for the logic around it.
 On closure run D sign-off's worst setup slack at SS is +1.5 ps, inside the block, and every port path meets its budget. Hold at FF is +3.8 ps inside the block, a small margin: time hold flat across the boundary, with the block's netlist and parasitics, rather than from the views alone.
-Apply your own derates to the block's arcs at the chip level, and take sign-off's figures as binding.
+Take sign-off's figures as binding.
 The views model ``func`` only, so time scan shift from the netlist, the parasitics and ``francolin_bic_shift.sdc``.
 They list ``VDD`` and ``VSS`` as plain input pins, without ``pg_pin`` groups.
 

@@ -124,7 +124,7 @@ A positive margin is time that the block leaves unused.
 .. include:: integration_timing.inc
 
 The Liberty views carry the specification's 5% on-chip variation, and 10% on the SRAM macros, as sign-off applies it.
-The delays of the slow view carry the late derates and those of the fast view the early derates, while each setup or hold constraint carries the derates of its own check.
+Each setup or hold constraint and each clock-to-output delay is moved by the slack that the derates take from its port in sign-off, at the constraints' port slew and load, the delays of the slow view by the setup slack and those of the fast view by the hold slack, so that the views read sign-off's port margins.
 Set the derates of the block instance to 1.0 (``set_timing_derate`` on that instance), so that the chip-level timing does not derate the block's arcs again, and keep your own derates for the logic around it.
 On closure run D sign-off's worst setup slack at SS is +1.5 ps, inside the block, and every port path meets its budget. Hold at FF is +3.8 ps inside the block, a small margin: time hold flat across the boundary, with the block's netlist and parasitics, rather than from the views alone.
 Take sign-off's figures as binding.

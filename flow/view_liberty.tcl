@@ -44,8 +44,8 @@ foreach clock {pix_clk fab_clk} {
 }
 puts "VIEWS: $corner: mean clock arrival at the registers: [join $arrivals {, }]"
 
-# Read the figures behind the model's arcs: setup and hold slack at the inputs, arrival at the outputs
-# and clock latency at the registers
+# Read the figures behind the model's arcs: setup and hold slack at the ports, and clock latency at
+# the registers
 proc port_figures {} {
   set figures {}
   foreach port [all_inputs -no_clocks] {
@@ -55,7 +55,7 @@ proc port_figures {} {
   }
   foreach port [all_outputs] {
     set pin [sta::get_port_pin_error port $port]
-    foreach {quantity property} {max_rise arrival_max_rise max_fall arrival_max_fall min_rise arrival_min_rise min_fall arrival_min_fall} {
+    foreach {quantity property} {setup_rise slack_max_rise setup_fall slack_max_fall hold_rise slack_min_rise hold_fall slack_min_fall} {
       dict set figures [get_full_name $port] $quantity [get_property $pin $property]
     }
   }
@@ -107,9 +107,9 @@ dict for {port quantities} $derated {
 lassign $sram_derated late early
 lassign $sram_underated late_underated early_underated
 if {!$moved || $late - $early < 1.0 || abs($late_underated - $early_underated) > 0.01} {
-  fail "the derates were not reset: setup slack moved on $moved inputs, SRAM late and early [format "%.2f %.2f" $late_underated $early_underated] ps"
+  fail "the derates were not reset: setup slack moved on $moved ports, SRAM late and early [format "%.2f %.2f" $late_underated $early_underated] ps"
 }
-puts [format "VIEWS: %s: without the derates, setup slack moved on %d of %d inputs, and [get_full_name $sram] clock to output went from %.1f ps late and %.1f ps early to %.1f ps" \
+puts [format "VIEWS: %s: without the derates, setup slack moved on %d of %d ports, and [get_full_name $sram] clock to output went from %.1f ps late and %.1f ps early to %.1f ps" \
   $corner $moved $inputs $late $early $late_underated]
 
 # Write the figures for scripts/view_derates.py, which moves the model's arcs by them

@@ -14,7 +14,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

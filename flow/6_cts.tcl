@@ -395,7 +395,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10 -setup_margin 50 -max_buffer_percent 20 -verbose
 dump_step 6_cts hold_repaired
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 dump_step 6_cts hold_legalized

@@ -465,7 +465,9 @@ The SRAM clock gates hang on the register tree rather than on a separate macro t
 The port registers must sit within 5% of the period (47 ps) of the registers' mean arrival, so that port budgets count from one mean.
 The tree builder puts the ungated ones at the end of the delay chains that match the gated branches, about 60 ps late, so every port register is held off the tree while it is built.
 The port registers are then hung in groups of at most 24, each through a BUFx8 at the group's centre, on a tree net below their own gate (the free tree for ungated ones) one buffer delay ahead of the mean.
+A gate that clocks only port registers is placed at the centre of its groups' buffers and tapped there at the arrival it had, since where placement left it for its old sinks it can be far from the groups (95 um in one build).
 Each group, each gate that clocks only port registers, and each SRAM gate is moved to other tree nets, a few rounds, while it is 8 ps or more off its target, and again after setup repair, since repair shifts the tree's arrivals.
+The stage takes the registers, groups and drivers in name order, so that two runs from one placement build one tree.
 A group that is still 25 ps or more early gets BUFx2 delay buffers ahead of its BUFx8.
 The clock tree stage reports how far each port register lies from the mean; in the second pass sign-off measured 32.1 ps at SS (run records, Second pass).
 Coarse unit gates (``clock_gate``) stop the stress path when it is idle, the upsampling stages (P2 to P9) between line bursts, the fabric-domain tables between writes, and each SRAM between accesses.
@@ -480,6 +482,8 @@ The ratio depends on the driver: over the pins above 60 ps at SS it ran from 1.4
 The root buffer's input counts as well. The constraints drive every input, the clocks included, from the BUFx2 that the port budgets name, and in the second pass that BUFx2 drove the 93 um wire from the ``pix_clk`` pin to the root buffer at 132.9 ps at SS.
 So the tree stage puts a BUFx12 at each clock pin and a repeater halfway to any load of its net more than 40 um away.
 On the closure run's tree on estimated wires this brought the root buffer's input from 229 to 35 ps at SS.
+The tree stage sizes the gates and buffers of the tree, one step at a time, until no load of theirs sees more than 65 ps of slew on estimated wires at SS, and sizes them again after each round of moves between taps.
+One build sized them to 75 ps before the moves only, and a port buffer's input, loaded by a later move, then read 92.8 ps on the routed wires. Sized to 65 ps after the last moves, release 1.0.1's worst tree pin read 65.3 ps at SS on the routed wires (clock report).
 The clock report checks every tree pin against the limit at each corner in both modes, and fails on any pin over it.
 
 Logic at the ports

@@ -78,3 +78,46 @@ After the tree the worst path runs from ``gain_data[63]`` into the enable of ``_
 Detailed routing took 111 minutes in each build, side by side (peak 21.0 GB in build A and 20.8 GB in build B), and ended with no violation.
 The finish stage's worst path is ``u_position.p1_code[17]`` into ``u_stress.s2_high[0][22]`` (-16.0 ps). The ECO moved 23 cells to a faster flavor, which closed setup (+7.0 ps, ``p8_reciprocal[5]`` into ``p9_low[27]``) and hold (+2.3 ps), then took 2,315 steps from SLVT to LVT and 3,776 from LVT to RVT, cell leakage 175.1 to 154.5 uW at TT (-11.7%).
 Hold repair after the tree put in 1,291 buffers, global route 77, and 142 more on the input ports' paths.
+
+Sign-off of build A
+-------------------
+
+``1bbb6fa`` adds build A's views to ``6761f5e``, and ``make signoff RECORD=1`` there (11:19) found every stage's stamp equal, so it ran sign-off and the own checks on build A's databases::
+
+    SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    CLOCK PASS: slow corner, func mode, parasitics of final_slow.spef, pix_clk spread 148.7 ps, port register offset up to -36.5 ps, slew 65.3 ps; fab_clk spread 35.3 ps, port register offset up to +24.7 ps, slew 49.9 ps
+
+The clock report lines are from ``make clock-report`` on build B's equal database.
+
+=============================  =====================  =====================  ============================================
+Figure                         Closure run D          Release 1.0.1          Cause of the change
+=============================  =====================  =====================  ============================================
+setup at SS                    +1.5 ps                +7.0 ps                tree stage and placement without mirroring
+hold at FF                     +3.8 ps                +2.3 ps
+hold at SS                     +14.2 ps               +20.2 ps
+port skew at SS (pix_clk)      30.7 ps                31.3 ps
+slew, worst pin                301.7 ps               307.1 ps
+clock-pin slew at TT           33.6 ps                36.6 ps
+clock-path slew at SS          84.5 ps                65.3 ps                drivers sized after the moves, gates moved
+pix_clk spread at SS           143.3 ps               148.7 ps
+IR drop VDD / VSS              2.22% / 2.32%          2.24% / 2.35%
+power (sign-off, TT)           31.94 mW               32.00 mW
+cells, placed                  60,958                 61,194
+tree buffers without sinks     14 of 1,191            14 of 1,193            not addressed (``scripts/dead_tree_buffers.tcl``)
+router markers, DRC            0, 0                   0, 0
+=============================  =====================  =====================  ============================================
+
+The drop's worst point is again ``delaybuf_36_pix_clk`` at (73.764, 89.37).
+
+.. image:: release_1_0_1_ir_vdd.png
+
+.. image:: release_1_0_1_route.png
+
+Not checked
+-----------
+
+No ``make signoff`` started from an empty build folder at the release: the views that its ``rebuilt`` check compares come from a build, so the empty-folder builds ran at ``6761f5e`` and ``make signoff`` at ``1bbb6fa`` reused build A's stages. Build B, equal to build A at every stage, stands for an empty-folder build of ``1bbb6fa``, whose stage inputs are those of ``6761f5e``.
+The builds repeat at ``THREADS=8`` on this machine; other thread counts and machines were not tried.
+The clean rebuild of release 1.0 is known from that run's report only.
+Which of ``detailed_placement`` and ``optimize_mirroring`` flipped the one cell was not isolated.
+The derated views were compared with sign-off's port slacks on closure run D's database, not again on build A's.

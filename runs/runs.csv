@@ -39,9 +39,16 @@ closure_c_release,2026-12-26,3cae5b8,sign-off --release,61074,8091.2,6.4,0.0,3.6
 closure_d_tree_power_trial,2026-12-26,c281f2e,tree (stopped),58558,7786.6,-194.7,-25058.8,-57.7,,,delay chains of BUFx2 after the tree builder: 169 of 455 port registers beyond 30 ps of the mean; stopped at the tree stage
 closure_d_eco,2026-12-26,5dd4681,ECO,60958,8076.9,1.5,0.0,3.8,0,0,stages from an empty build folder; tree stage differs from run C's on equal inputs; finish -2.7 ps
 closure_d_signoff,2026-12-27,1552b09,sign-off,60958,8076.9,1.5,0.0,3.84,0,0,SIGNOFF PASS 29 groups; every own check passes; partial load 48.5% over whole line periods; idle 11.6%; IR 2.22% VDD 2.32% VSS; power 31.94 mW
-closure_d_release,2026-12-27,e398569,sign-off --release,60958,8076.9,1.5,0.0,3.84,0,0,SIGNOFF PASS 30 groups including record against the committed runs/signoff.csv; tagged v1.0
+closure_d_release,2026-12-27,e398569,sign-off --release,60958,8076.9,1.5,0.0,3.84,0,0,SIGNOFF PASS 30 groups including record against the committed runs/signoff.csv; release 1.0
 release_1_0_rebuild,2026-12-27,ec4961c,sign-off,61221,,7.6,,2.5,,,fresh clone and empty build folder; SIGNOFF FAIL rebuilt (588 Liberty entries at SS and 556 at FF); clock report 92.8 ps at port_clock_buffer_14/A; tree stage 60181 cells -21.4 ps; logs not kept
 tree_repeat_old_1,2026-12-27,0b114af,tree,60114,7931.2,-23.8,-96.8,8.6,,,from closure run D's placement with step dumps; database equal to run D's; departs from run 2 at step 8 (gated groups hung)
 tree_repeat_old_2,2026-12-27,0b114af,tree,60192,7938.7,-17.0,-80.4,8.6,,,same inputs as run 1 side by side; run C's figures
 tree_repeat_new_1,2026-12-27,3c66de9,tree,60116,7931.6,-21.2,-159.1,6.7,,,name order; 20 step databases equal to run 2 through step 19
 tree_repeat_new_2,2026-12-27,3c66de9,tree,60116,7931.6,-21.2,-159.1,6.7,,,step 20 (last legalization) differs in one cell's orientation (input13057)
+release_1_0_1_a_place,2026-12-27,6761f5e,placement,56809,,-0.7,-1.4,,,,build A from an empty build folder; no mirroring
+release_1_0_1_a_tree,2026-12-27,6761f5e,tree,60113,7928.5,-34.9,-76.8,9.9,,,gate that clocks only port groups at their centre; drivers sized to 65 ps after the moves
+release_1_0_1_a_groute,2026-12-27,6761f5e,global route,61194,8104.9,-15.0,-72.9,9.5,0,,
+release_1_0_1_a_route,2026-12-27,6761f5e,detailed route,61194,8104.9,-16.0,-39.2,-0.5,0,0,111 min side by side with build B; peak 21.0 GB
+release_1_0_1_a_eco,2026-12-27,6761f5e,ECO,61194,8104.9,7.0,0.0,2.3,0,0,23 cells to a faster flavor
+release_1_0_1_b,2026-12-27,6761f5e,ECO,61194,8104.9,7.0,0.0,2.3,0,0,build B from another empty folder; 46 of 46 files equal to build A (scripts/compare_builds.sh)
+release_1_0_1_signoff,2026-12-27,1bbb6fa,sign-off,61194,8104.9,7.0,0.0,2.34,0,0,SIGNOFF PASS 29 groups on build A; IR 2.24% VDD 2.35% VSS; power 32.00 mW; clock-path slew 65.3 ps SS

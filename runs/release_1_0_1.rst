@@ -113,6 +113,9 @@ The drop's worst point is again ``delaybuf_36_pix_clk`` at (73.764, 89.37).
 
 .. image:: release_1_0_1_route.png
 
+The release run, ``signoff run --release`` at ``47ca161`` (which adds ``runs/signoff.csv`` and this record) on build A, ended ``SIGNOFF PASS francolin_bic: 30 passed; not applicable: frozen, antenna, levels, faults``, its ``record`` check 21 of 21.
+It ran beside the own checks of ``make signoff``, which ended ``SIGNOFF TARGET PASS``.
+
 Not checked
 -----------
 

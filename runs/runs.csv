@@ -52,3 +52,4 @@ release_1_0_1_a_route,2026-12-27,6761f5e,detailed route,61194,8104.9,-16.0,-39.2
 release_1_0_1_a_eco,2026-12-27,6761f5e,ECO,61194,8104.9,7.0,0.0,2.3,0,0,23 cells to a faster flavor
 release_1_0_1_b,2026-12-27,6761f5e,ECO,61194,8104.9,7.0,0.0,2.3,0,0,build B from another empty folder; 46 of 46 files equal to build A (scripts/compare_builds.sh)
 release_1_0_1_signoff,2026-12-27,1bbb6fa,sign-off,61194,8104.9,7.0,0.0,2.34,0,0,SIGNOFF PASS 29 groups on build A; IR 2.24% VDD 2.35% VSS; power 32.00 mW; clock-path slew 65.3 ps SS
+release_1_0_1_release,2026-12-27,47ca161,sign-off --release,61194,8104.9,7.0,0.0,2.34,0,0,SIGNOFF PASS 30 groups including record 21 of 21; release 1.0.1

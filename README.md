@@ -90,7 +90,7 @@ From an empty build folder `make ci` took about 20 minutes on this machine with 
 `make stress-port` compares the stress FIFO's port stage with the FIFO as frozen, by proof and co-simulation, and `make status-clear` proves the ERROR clear's rule; both are among the own checks, and their broken copies among the bad inputs. `make check-lef` holds the LEF abstract to its pin sides and layers and to the L, `make port-timing` reads the port timing of both Liberty views against the budgets, and `make power-report` writes the power ratios' run record after `make power-ratios`.
 After `make signoff`, `make hand-off RUN_NAME=... RUN_COMMIT=...` writes the views again, runs those checks, commits the LEF and Liberty views into `views/`, and rewrites the integration notes' tables and the power ratios' run record from that run.
 `make signoff` rebuilds everything through the GDS and the hand-off views, then runs the whole sign-off beside the own checks, and fails at the end if any of them failed. With `RECORD=1` sign-off writes the run's figures into `runs/signoff.csv` (`--record`); without it, its `record` check compares them with the committed file.
-The whole sign-off took about 25 minutes on this machine in closure run D (its RTL comparison alone 25 minutes), and the own checks beside it about an hour; the flow from synthesis to the GDS took 2 hours 45 minutes with `THREADS=8` in that run, 87 minutes of it in detailed routing at 21.0 GB.
+The whole sign-off took about 25 minutes on this machine in closure run D (its RTL comparison alone 25 minutes), and the own checks beside it about an hour; the flow from synthesis to the GDS took 2 hours 45 minutes with `THREADS=8` in that run, 87 minutes of it in detailed routing at 21.0 GB. Release 1.0.1's builds A and B, side by side on 15 cores, took 3 hours 37 minutes each through the views, 111 minutes of it in detailed routing, and the sign-off 30 minutes beside an hour of own checks.
 
 Stages of the flow are separate make targets (`synth`, `floorplan`, `power`, `global`, `place`, `cts`, `groute`, `route`, `finish`, `eco`, `final`, `gds`, `views`), each saving a database under `build/flow/`; a stage is redone only when the content of its inputs changes.
 The `eco` stage first tries a routing repair in a session of its own, which is stopped after `ECO_ROUTE_MINUTES` (0 by default, which skips it, since on this block its detailed route had not finished after 65 minutes, run records, ECO stage); its flavor swaps and leakage recovery then run on the repaired database, or on the finish database if the repair was skipped, stopped or failed, and its `ECO` lines say which.

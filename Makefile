@@ -323,6 +323,11 @@ scan-shift:
 power-ratios:
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) scripts/power_ratios.sh
 
+# Clock tree cells of a laid-out database with no flop, latch, macro or output port below them
+.PHONY: dead-tree
+dead-tree:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) scripts/dead_tree_buffers.tcl
+
 # Clock tree figures and the clock-path slew limit of the final layout, one mode and corner a
 # session; typical takes the slow parasitics, since ASAP7 has one set of extraction rules
 CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast typical,clock-report-$(mode)-$(corner)))
@@ -389,7 +394,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v views
 	echo "SIGNOFF: signoff run started, log in $(SIGNOFF_LOGS)/signoff.log"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(filter 1,$(RECORD)),--record) --out build/signoff/$(TOP) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & signoff_job=$$!; \
 	echo "SIGNOFF: own checks, clock report and checks on bad inputs, logs in $(SIGNOFF_LOGS)"; \
-	$(MAKE) -k own-checks scan-shift power-ratios check-lef port-timing CHECK_DB=$(BUILD)/final.odb > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || failed="$$failed own-checks"; \
+	$(MAKE) -k own-checks scan-shift power-ratios dead-tree check-lef port-timing CHECK_DB=$(BUILD)/final.odb > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || failed="$$failed own-checks"; \
 	$(MAKE) -k clock-report > $(SIGNOFF_LOGS)/clock-report.log 2>&1 || failed="$$failed clock-report"; \
 	$(MAKE) test-own-checks > $(SIGNOFF_LOGS)/test-own-checks.log 2>&1 || failed="$$failed test-own-checks"; \
 	echo "SIGNOFF: own checks done, waiting for signoff run"; \

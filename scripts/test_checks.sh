@@ -107,6 +107,34 @@ else
   failures=$((failures + 1))
 fi
 
+# Take the dead clock cells off a copy of the final database, which must then pass, and plant two
+# dead buffers, one on each clock, in a second copy
+if ! wanted dead_tree; then
+  :
+elif echo "TEST: dead_tree damage" \
+  && { CHECK_DB="$case_db" openroad -no_splash -exit "$project/scripts/dead_tree_buffers.tcl" > "$work/dead_tree_found.log" 2>&1
+       grep -E '^DEAD (PASS|FAIL): ' "$work/dead_tree_found.log"; } \
+  && CHECK_DB="$case_db" DEAD_CELLS="$(sed -n 's/^DEAD:   \([^ ]*\) .*/\1/p' "$work/dead_tree_found.log")" \
+  CLEAN_DB="$work/dead_tree_clean.odb" DAMAGED_DB="$work/dead_tree.odb" \
+  openroad -no_splash -exit "$project/tests/cases/dead_tree_planted.tcl" > "$work/dead_tree_damage.log" 2>&1; then
+  grep '^DAMAGE: ' "$work/dead_tree_damage.log"
+  echo "TEST: dead_tree_clean"
+  if CHECK_DB="$work/dead_tree_clean.odb" openroad -no_splash -exit "$project/scripts/dead_tree_buffers.tcl" \
+    > "$work/dead_tree_clean.log" 2>&1 && grep '^DEAD PASS: ' "$work/dead_tree_clean.log"; then
+    echo "TEST: dead_tree_clean passed"
+  else
+    cat "$work/dead_tree_clean.log"
+    echo "TEST FAIL: dead_tree_clean failed a database without dead cells"
+    failures=$((failures + 1))
+  fi
+  expect_failure dead_tree '^DEAD FAIL: 2 tree cells drive no sink \(pix_clk 1 of [0-9]+, fab_clk 1 of [0-9]+\)' \
+    env CHECK_DB="$work/dead_tree.odb" openroad -no_splash -exit "$project/scripts/dead_tree_buffers.tcl"
+else
+  cat "$work/dead_tree_found.log" "$work/dead_tree_damage.log" 2>/dev/null | grep -E '^(DEAD|DAMAGE|Error)'
+  echo "TEST FAIL: dead_tree could not damage the final database"
+  failures=$((failures + 1))
+fi
+
 # Run the workload in place of the idle run
 
 expect_failure power_idle_busy '^POWER FAIL: idle standard-cell power is [0-9.]+% of full load, above 15%' \

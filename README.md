@@ -47,7 +47,7 @@ All results are from release 1.0.1's build A (`make signoff RECORD=1` at commit 
 - Setup at SS has 7.0 ps to spare in release 1.0.1, on the normalization's path from `p8_reciprocal[5]` into `p9_low[27]`. The finish stage read -16.0 ps (`u_position.p1_code[17]` into `u_stress.s2_high[0][22]`), and the ECO's faster flavors on 23 cells closed it; hold at FF has 2.3 ps.
 - No `make signoff` of release 1.0.1 started from an empty build folder. Its committed views come from a build, so builds A and B ran every stage from empty folders at `6761f5e`, and `make signoff RECORD=1` at the commit that adds build A's views found every stage current by its content stamps. Build B, equal to build A at every stage, stands for the empty-folder build. The builds repeat at `THREADS=8` on this machine; other thread counts were not tried.
 - Which of `detailed_placement` and `optimize_mirroring` flipped one cell between two tree stages from equal databases was not isolated; the mirroring was dropped, and no later run has shown a difference.
-- The clock tree's delay chains are BUFx12 buffers ahead of the clock gates and the free branches, and toggle in every cycle: on closure run C's final database 95 of them drew 0.59 mW in idle, a fifth of idle power, and 14 tree buffers drove nothing but one of the tree builder's dummy loads (0.10 mW); the final databases of run D and release 1.0.1 hold the same 14 buffers by name (of 1,191 and 1,193), and what leaves that branch without sinks was not traced. An in-memory probe with BUFx2 chains saved 0.36 mW at partial load; the same change in the tree stage lost the hung port groups their taps and was stopped there (run records, Findings on run C's final database).
+- The clock tree's delay chains are BUFx12 buffers ahead of the clock gates and the free branches, and toggle in every cycle: on closure run C's final database 95 of them drew 0.59 mW in idle, a fifth of idle power, and 14 tree buffers drove nothing but one of the tree builder's dummy loads (0.10 mW); the final databases of run D and release 1.0.1 hold the same 14 buffers by name (of 1,191 and 1,193), and what leaves that branch without sinks was not traced. `make dead-tree` names the 14 on release 1.0.1's final database and fails, so `make signoff` fails on it. An in-memory probe with BUFx2 chains saved 0.36 mW at partial load; the same change in the tree stage lost the hung port groups their taps and was stopped there (run records, Findings on run C's final database).
 - The static IR drop is 2.22% on VDD and 2.32% on VSS, leaving the chip 0.7 points of each rail's 3%. Its worst point lies in the row in the 2.7 um gap between the stacked gain banks, among 16 BUFx12 delay buffers of the pix_clk tree placed side by side; that row's rails are fed through via stacks every 5.4 um, so the earlier reading that the grid feeds it only at its ends was wrong. The drop was not analysed again with those buffers moved.
 - The bench's pixel clock runs at 0.942 ns rather than 0.941 ns, since each half period of 0.4705 ns is rounded to the 1 ps precision (the power windows' cycle counts show it); power figures come from toggle counts over simulated time, so they read about 0.1% low, alike in every run.
 - Synthesis names the bits of the unpacked array `recent_events` in `bic_status` `recent_events[0][0]` to `[0][11]`, and sign-off's RTL comparison then fails. The ECO stage renames those eight registers after checking each one's source; another unpacked array register would need the same.
@@ -86,7 +86,7 @@ It runs `signoff run signoff/francolin_bic.toml --only lock,design,bench,coverag
 
 From an empty build folder `make ci` took about 20 minutes on this machine with `THREADS=4`, synthesis through global placement included.
 
-`make own-checks` runs the project's own checks on RTL and on a database (four-state reset simulation, multiplier operands, clock-gate and SLVT shares); `make scan-shift` and `make power-ratios` simulate the netlist of a laid-out database (`CHECK_DB`, with `CHECK_SPEF` for power); `make clock-report` gives insertion delay, spread and port-register offsets of the final layout at each corner in both modes, and fails where a tree pin is over the constraints' clock-path slew limit; `make port-depth` lists the cells from each input port to its first registers and clock-gate enables, and what drives each output, on the synthesized netlist (`scripts/port_depth.tcl`); `make test-own-checks` shows each check failing on its bad input.
+`make own-checks` runs the project's own checks on RTL and on a database (four-state reset simulation, multiplier operands, clock-gate and SLVT shares); `make scan-shift` and `make power-ratios` simulate the netlist of a laid-out database (`CHECK_DB`, with `CHECK_SPEF` for power); `make dead-tree` walks both clock trees of a laid-out database from their ports through buffers, inverters and clock gates, and fails on any tree cell without a flop, latch, macro or output port below it (`CHECK_DB`); `make clock-report` gives insertion delay, spread and port-register offsets of the final layout at each corner in both modes, and fails where a tree pin is over the constraints' clock-path slew limit; `make port-depth` lists the cells from each input port to its first registers and clock-gate enables, and what drives each output, on the synthesized netlist (`scripts/port_depth.tcl`); `make test-own-checks` shows each check failing on its bad input.
 `make stress-port` compares the stress FIFO's port stage with the FIFO as frozen, by proof and co-simulation, and `make status-clear` proves the ERROR clear's rule; both are among the own checks, and their broken copies among the bad inputs. `make check-lef` holds the LEF abstract to its pin sides and layers and to the L, `make port-timing` reads the port timing of both Liberty views against the budgets, and `make power-report` writes the power ratios' run record after `make power-ratios`.
 After `make signoff`, `make hand-off RUN_NAME=... RUN_COMMIT=...` writes the views again, runs those checks, commits the LEF and Liberty views into `views/`, and rewrites the integration notes' tables and the power ratios' run record from that run.
 `make signoff` rebuilds everything through the GDS and the hand-off views, then runs the whole sign-off beside the own checks, and fails at the end if any of them failed. With `RECORD=1` sign-off writes the run's figures into `runs/signoff.csv` (`--record`); without it, its `record` check compares them with the committed file.

@@ -152,14 +152,16 @@ proc tap_table {net_name {skip_pattern ""}} {
 }
 
 # Return the net of a tap table whose driver arrives nearest to a target, among those within reach
-# of a point that carry fewer than three hung loads. Each micron of distance counts as 0.2 ps.
+# of a point that carry fewer than tap_loads hung loads. Each micron of distance counts as 0.2 ps.
+set tap_loads 3
 proc nearest_tap {table x y target_ps reach_um hung} {
+  global tap_loads
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   set best_cost 1e12
   foreach entry $table {
     lassign $entry net driver_x driver_y arrival
-    if {[dict exists $hung [$net getName]] && [dict get $hung [$net getName]] >= 3} continue
+    if {[dict exists $hung [$net getName]] && [dict get $hung [$net getName]] >= $tap_loads} continue
     set distance [expr {hypot($driver_x - $x, $driver_y - $y) / $dbu}]
     if {$distance > $reach_um} continue
     set cost [expr {abs($arrival - $target_ps) + 0.2 * $distance}]

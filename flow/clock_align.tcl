@@ -262,6 +262,7 @@ proc load_slew {inst} {
 
 # Upsize, one step at a time within kind and flavor, each clock gate and buffer whose loads see more than the target slew
 proc size_clock_drivers {target_ps} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ladders {{ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {BUFx2 BUFx3 BUFx4 BUFx5 BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}}
   set resized 0
   set worst 0.0
@@ -270,6 +271,7 @@ proc size_clock_drivers {target_ps} {
     set changed 0
     set worst 0.0
     set worst_name ""
+    set stuck {}
     foreach inst [concat [clock_drivers pix_clk] [clock_drivers fab_clk]] {
       set slew [load_slew $inst]
       if {$slew > $worst} {
@@ -278,6 +280,10 @@ proc size_clock_drivers {target_ps} {
       }
       if {$slew <= $target_ps} continue
       if {![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavor]} continue
+      if {$size eq "ICGx5"} {
+        lappend stuck $inst
+        continue
+      }
       foreach ladder $ladders {
         set step [lsearch -exact $ladder $size]
         if {$step < 0 || $step == [llength $ladder] - 1} continue
@@ -288,8 +294,21 @@ proc size_clock_drivers {target_ps} {
         }
       }
     }
+    # Give a gate at its top size that still misses the target a buffer of its own to drive its loads
+    foreach inst $stuck {
+      set output [$inst findITerm GCLK]
+      lassign [center $output] x y
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+      }
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::primary_tag -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [$inst getName]_drive -net_name [$inst getName]_drive
+      incr changed
+    }
     incr resized $changed
-    puts [format "CTS: sizing round %d, worst load slew %.1f ps at %s's loads, %d drivers upsized" $round $worst $worst_name $changed]
+    puts [format "CTS: sizing round %d, worst load slew %.1f ps at %s's loads, %d drivers upsized or buffered" $round $worst $worst_name $changed]
     if {$changed == 0} break
   }
   estimate_parasitics -placement

@@ -262,7 +262,6 @@ proc load_slew {inst} {
 
 # Upsize, one step at a time within kind and flavor, each clock gate and buffer whose loads see more than the target slew
 proc size_clock_drivers {target_ps} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ladders {{ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {BUFx2 BUFx3 BUFx4 BUFx5 BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}}
   set resized 0
   set worst 0.0
@@ -297,14 +296,18 @@ proc size_clock_drivers {target_ps} {
     # Give a gate at its top size that still misses the target a buffer of its own to drive its loads
     foreach inst $stuck {
       set output [$inst findITerm GCLK]
-      lassign [center $output] x y
-      set loads {}
-      foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+      set net [$output getNet]
+      set block [ord::get_db_block]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$::primary_tag] [$inst getName]_drive]
+      set drive [odb::dbNet_create $block [$inst getName]_drive]
+      $drive setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { $iterm connect $drive }
       }
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::primary_tag -load_pins $loads \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name [$inst getName]_drive -net_name [$inst getName]_drive
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $drive
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
       incr changed
     }
     incr resized $changed

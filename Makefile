@@ -65,7 +65,7 @@ $(STAMPS)/place.hash: $(BUILD)/4_global.odb flow/5_place.tcl $(COMMON) $(SDC) FO
 # Stages after placement read both corners and share the stage reports
 LATE := $(COMMON) flow/corners.tcl flow/pins.tcl
 
-$(STAMPS)/cts.hash: $(BUILD)/5_place.odb flow/6_cts.tcl flow/clock_align.tcl $(LATE) $(SDC) FORCE
+$(STAMPS)/cts.hash: $(BUILD)/5_place.odb flow/6_cts.tcl flow/6_cts_repair.tcl flow/clock_align.tcl $(LATE) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 
 $(STAMPS)/groute.hash: $(BUILD)/6_cts.odb flow/7_groute.tcl $(LATE) $(SDC) FORCE
@@ -112,6 +112,7 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD_RUN) flow/6_cts.tcl > $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
+	$(OPENROAD_RUN) flow/6_cts_repair.tcl >> $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
 	@grep -h '^CTS' $(BUILD)/6_cts.log
 
 $(BUILD)/7_groute.odb $(BUILD)/7_groute.guide &: $(STAMPS)/groute.hash

@@ -438,113 +438,6 @@ dict for {gate_name pins} $gated_port_pins {
 puts "CTS: gated port registers hung, $index groups in all, $moving gates that clock nothing else may move"
 dump_step 6_cts gated_ports_hung
 
-# Move each gate and buffer to another tap while its registers miss their clock's target by 8 ps or
-# more, counting from the delay between its tap and its registers as last measured, and keep its best tap
-proc item_iterm {item} {
-  lassign $item inst_name pin_name
-  return [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
-}
-proc item_sinks {item} {
-  return [lmap sink [lindex $item 2] {[[ord::get_db_block] findInst [lindex $sink 0]] findITerm [lindex $sink 1]}]
-}
-proc item_error {item} {
-  global tree_targets
-  lassign $item inst_name pin_name sinks lead root reach clock
-  return [expr {[mean_pin_arrival [item_sinks $item]] - [dict get $tree_targets $clock] - $lead}]
-}
-proc retap_items {} {
-  global hang_items hung tree_targets
-  set best_taps {}
-  for {set round 1} {$round <= 6} {incr round} {
-    estimate_parasitics -placement
-    # Measure every item and every tap table before moving any, since each move times the design again
-    set measured {}
-    set tables {}
-    set worst 0.0
-    set index 0
-    foreach item $hang_items {
-      lassign $item inst_name pin_name sinks lead root reach clock
-      set target [expr {[dict get $tree_targets $clock] + $lead}]
-      set pin [item_iterm $item]
-      set arrival [mean_pin_arrival [item_sinks $item]]
-      set error [expr {$arrival - $target}]
-      if {![dict exists $best_taps $index] || abs($error) < [lindex [dict get $best_taps $index] 1]} {
-        dict set best_taps $index [list [[$pin getNet] getName] [expr {abs($error)}]]
-      }
-      if {abs($error) > abs($worst)} { set worst $error }
-      if {abs($error) >= 8.0} {
-        set offset [expr {$arrival - [pin_arrival [net_driver_pin [$pin getNet]]]}]
-        if {![dict exists $tables $root]} { dict set tables $root [tap_table $root group_clock_buffer_*] }
-        lappend measured [list $pin [expr {$target - $offset}] $root $reach]
-      }
-      incr index
-    }
-    set moves {}
-    foreach entry $measured {
-      lassign $entry pin wanted root reach
-      set old [$pin getNet]
-      lassign [center $pin] x y
-      dict incr hung [$old getName] -1
-      set tap [nearest_tap [dict get $tables $root] $x $y $wanted $reach $hung]
-      if {$tap ne "" && $tap ne $old} {
-        lappend moves $pin $tap
-        dict incr hung [$tap getName]
-      } else {
-        dict incr hung [$old getName]
-      }
-    }
-    foreach {pin tap} $moves { $pin connect $tap }
-    puts [format "CTS: round %d, %d of %d gates and buffers 8 ps or more off their target, worst %+.1f ps, %d moved" \
-      $round [llength $measured] [llength $hang_items] $worst [expr {[llength $moves] / 2}]]
-    if {![llength $moves]} break
-  }
-  set index 0
-  foreach item $hang_items {
-    set pin [item_iterm $item]
-    set best [[ord::get_db_block] findNet [lindex [dict get $best_taps $index] 0]]
-    if {$best ne [$pin getNet]} { $pin connect $best }
-    incr index
-  }
-  estimate_parasitics -placement
-}
-
-proc report_items {} {
-  global hang_items
-  foreach item $hang_items {
-    lassign $item inst_name pin_name sinks
-    puts [format "CTS: %s on %s, %d pins at %+.1f ps from target" $inst_name [[[item_iterm $item] getNet] getName] \
-      [llength $sinks] [item_error $item]]
-  }
-}
-
-# Remove the tree buffers left driving nothing once their loads moved to other taps
-proc remove_idle_buffers {} {
-  set block [ord::get_db_block]
-  set removed 0
-  while {1} {
-    set idle {}
-    foreach clock {pix_clk fab_clk} {
-      foreach inst [clock_drivers $clock] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} { lappend idle $inst; continue }
-        set loads [llength [$net getBTerms]]
-        foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
-        if {!$loads} { lappend idle $inst }
-      }
-    }
-    if {![llength $idle]} break
-    foreach inst $idle {
-      set net [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} { odb::dbNet_destroy $net }
-      incr removed
-    }
-  }
-  estimate_parasitics -placement
-  return $removed
-}
-
 # Size the gates and buffers above the hung groups for their loads, below the clock-path slew limit
 # of 90 ps with room for the difference between estimated and extracted wires: at 75 ps here, a
 # port buffer's input read 92.8 ps at SS on the routed wires of one build. Size again after each
@@ -617,40 +510,12 @@ estimate_parasitics -placement
 report_stage 6_cts_built CTS_BUILT
 dump_step 6_cts built
 
-# Legalize the tree, then repair setup, with both corners in the session so that hold repair keeps setup
-detailed_placement
-estimate_parasitics -placement
-dump_step 6_cts tree_legalized
-repair_design
-dump_step 6_cts repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 50 -verbose
-dump_step 6_cts setup_repaired
-detailed_placement
-estimate_parasitics -placement
-dump_step 6_cts setup_legalized
-
-# Move the gates and buffers between taps again, since repair and legalization shift the tree's arrivals
-puts "CTS: [size_clock_drivers $clock_slew_target_ps] clock drivers upsized after repair"
-dump_step 6_cts sized_again
-retap_items
-puts "CTS: [remove_idle_buffers] tree buffers left without loads removed"
-puts "CTS: [size_clock_drivers $clock_slew_target_ps] clock drivers upsized after the moves"
-report_items
-report_port_registers pix_clk $pix_ports_in $pix_ports_out 30
-dump_step 6_cts retapped_again
-
-# Read the constraints once more, since repair and the moves shift the mean that the budgets count from
-read_constraints_on_wires {estimate_parasitics -placement}
-unset_case_analysis [get_ports {scan_en test_mode}]
-
-# Repair hold with margin for flat timing, and the SRAM pins' 50 ps of hold at every corner
-repair_timing -hold -hold_margin 10 -setup_margin 50 -max_buffer_percent 20 -verbose
-dump_step 6_cts hold_repaired
-detailed_placement
-check_placement -verbose
-global_connect
-dump_step 6_cts hold_legalized
-
-estimate_parasitics -placement
-report_stage 6_cts CTS
-save_stage 6_cts
+# Write the tree and the state of its taps, for the repair that follows in a session of its own. Repair
+# in this session stopped on a signal in repair_design, which runs cleanly on the written database.
+write_db $build/6_cts_tree.odb
+set state [open $build/6_cts_tree.tcl w]
+foreach name {hang_items tree_targets hung pix_ports_in pix_ports_out clock_slew_target_ps} {
+  puts $state [list set $name [set $name]]
+}
+close $state
+puts "FLOW: wrote $build/6_cts_tree.odb and the tap state"

@@ -138,12 +138,17 @@ proc report_port_registers {clock ports_in ports_out tolerance_ps} {
 }
 
 # Return the tree nets below a clock net, each with its driver's place and arrival, leaving out
-# those whose driver's name matches a pattern
-proc tap_table {net_name {skip_pattern ""}} {
+# those whose driver's name matches one of the patterns
+proc tap_table {net_name {skip_patterns ""}} {
   set table {}
   foreach net [tree_nets $net_name] {
     set driver [net_driver_pin $net]
-    if {$driver eq "" || [string match $skip_pattern [[$driver getInst] getName]]} continue
+    if {$driver eq ""} continue
+    set skip 0
+    foreach pattern $skip_patterns {
+      if {[string match $pattern [[$driver getInst] getName]]} { set skip 1 }
+    }
+    if {$skip} continue
     set arrival [pin_arrival $driver]
     if {$arrival eq ""} continue
     lappend table [list $net {*}[center $driver] $arrival]
@@ -354,7 +359,8 @@ proc retap_items {} {
       if {abs($error) > abs($worst)} { set worst $error }
       if {abs($error) >= 8.0} {
         set offset [expr {$arrival - [pin_arrival [net_driver_pin [$pin getNet]]]}]
-        if {![dict exists $tables $root]} { dict set tables $root [tap_table $root group_clock_buffer_*] }
+        # Leave out the delay buffers, whose outputs an item led by its own delay buffers could tap in a loop
+        if {![dict exists $tables $root]} { dict set tables $root [tap_table $root {group_clock_buffer_* *_delay_*}] }
         lappend measured [list $pin [expr {$target - $offset}] $root $reach]
       }
       incr index

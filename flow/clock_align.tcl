@@ -303,7 +303,7 @@ proc size_clock_drivers {target_ps} {
       set output [$inst findITerm GCLK]
       set net [$output getNet]
       set block [ord::get_db_block]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$::primary_tag] [$inst getName]_drive]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$::primary_tag] [$inst getName]_drive_buffer]
       set drive [odb::dbNet_create $block [$inst getName]_drive]
       $drive setSigType CLOCK
       foreach iterm [$net getITerms] {

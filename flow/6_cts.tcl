@@ -1,18 +1,9 @@
-# Clock tree and timing repair
+# Clock tree
 
 source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/clock_align.tcl
 
-read_corner_views {slow fast}
-read_db $build/5_place.odb
-read_constraints
-set_flow_rc
-apply_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-
-# Estimate clock wires on M5, where the tree is routed, in place of the platform's average of all layers
-set_wire_rc -clock -layer M5
+open_tree_session $build/5_place.odb
 
 dump_step 6_cts read
 set block [ord::get_db_block]

@@ -3,15 +3,8 @@
 source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/clock_align.tcl
 
-read_corner_views {slow fast}
-read_db $build/6_cts_tree.odb
+open_tree_session $build/6_cts_tree.odb
 source $build/6_cts_tree.tcl
-read_constraints
-set_flow_rc
-apply_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 read_constraints_on_wires {estimate_parasitics -placement}

@@ -1,5 +1,19 @@
 # Clock tree helpers
 
+# Open a session of the tree stage on a database, with clock wires estimated on M5, where the tree is
+# routed, in place of the platform's average of all layers
+proc open_tree_session {database} {
+  global signal_layers clock_layers
+  read_corner_views {slow fast}
+  read_db $database
+  read_constraints
+  set_flow_rc
+  apply_dont_use
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers 0.25
+  set_wire_rc -clock -layer M5
+}
+
 # Return the tree nets below a clock net, through tree buffers but not through gates
 proc tree_nets {net_name} {
   set found {}

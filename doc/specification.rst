@@ -461,15 +461,30 @@ Clocking
 --------
 
 ``pix_clk`` enters on the west edge in the band and ``fab_clk`` on the south edge.
-The SRAM clock gates hang on the register tree rather than on a separate macro tree, and each drives its macro's clock pin through a buffer placed beside the pin, about 80 ps ahead of the registers' mean arrival.
-The port registers must sit within 5% of the period (47 ps) of the registers' mean arrival, so that port budgets count from one mean.
-The tree builder puts the ungated ones at the end of the delay chains that match the gated branches, about 60 ps late, so every port register is held off the tree while it is built.
-The port registers are then hung in groups of at most 24, each through a BUFx8 at the group's centre, on a tree net below their own gate (the free tree for ungated ones) one buffer delay ahead of the mean.
-A gate that clocks only port registers is placed at the centre of its groups' buffers and tapped there at the arrival it had, since where placement left it for its old sinks it can be far from the groups (95 um in one build).
-Each group, each gate that clocks only port registers, and each SRAM gate is moved to other tree nets, a few rounds, while it is 8 ps or more off its target, and again after setup repair, since repair shifts the tree's arrivals.
+Each clock tree is built from its clock gates rather than balanced after the fact.
+The tree stage first builds a trunk from each clock pin to the top-level gates and to the ungated registers, and a branch below each gate to its registers and nested gates, each balanced within itself.
+While they are built, each top-level gate's output drives its branch from a stand-in gate, so the tree builder sees trees of their own and adds neither delay buffers nor dummy loads to match them.
+Each clock then has one target arrival at the slow corner, and every gate is hung on the net of its trunk, or of its parent's branch, whose arrival plus the gate's branch delay (measured from its clock pin to the mean of its registers) gives the target.
+
+The target is set by the deepest branch, hung from the earliest net within reach.
+For ``pix_clk`` that is the stress unit gate, which clocks the gate of the stress accumulators (1,386 registers behind one ``ICGx1`` and a tree of four levels).
+From the earliest trunk net (the repeater behind the pin's BUFx12, about 94 ps at SS on estimated wires) through the unit gate, the nested gate and its tree, the registers are reached at about 358 ps, so the target is 362.8 ps with a margin of 5 ps.
+For ``fab_clk`` the AHB table gate sets it at 251.5 ps.
+Every other gate taps a later net, the shallow ones near the trunk's leaves, and gates of a large branch near the root.
+A gate that clocks other gates is placed at the centre of its sinks before the trees are built, since the placer leaves it beside its enable logic, and its nested gates hang on its own output or its branch's nets.
+Where such a gate at ICGx5, its top size, still sees more than the sizing target on its loads, a BUFx12 beside it drives them; in the first build this applied to the stress unit gate and the pipeline gate.
+
+The ungated registers (ports, the pixel chains' ends and the other free flops) stay on the trunk while it is built, so that the trunk has nets in every part of the floorplan, and are then hung in groups of at most 24, each through a BUFx8 at the group's centre, one buffer delay (25 ps) ahead of the target.
+The gated port registers are hung the same way below their own gate, and a gate that clocks only port registers is placed at the centre of its groups' buffers and tapped there at the arrival it had.
+A net carries at most four hung loads, and in choosing among nets each micron from the load counts as 0.2 ps.
+Each gate, group and SRAM gate is moved between nets for a few rounds while it is 8 ps or more off its target, and again after setup repair, since repair shifts the tree's arrivals.
+A gate or group that is still 20 ps or more early, because no later net lies within reach, gets BUFx2 delay buffers ahead of it, one at a time; gates that clock other gates get none, since their nested gates move instead.
+Buffers left without loads by the moves are removed, and ``make dead-tree`` fails on any tree cell without a register, SRAM or output port below it.
 The stage takes the registers, groups and drivers in name order, so that two runs from one placement build one tree.
-A group that is still 25 ps or more early gets BUFx2 delay buffers ahead of its BUFx8.
-The clock tree stage reports how far each port register lies from the mean; in the second pass sign-off measured 32.1 ps at SS (run records, Second pass).
+
+The SRAM clock gates hang on the trunk about 80 ps ahead of the target, and each drives its macro's clock pin through a BUFx12 placed beside the pin.
+The early clock gives the read path, the longest from each macro, some of the cycle.
+The port registers must sit within 5% of the period (47 ps) of the registers' mean arrival, so that port budgets count from one mean, and the tree stage reports how far each lies from it.
 Coarse unit gates (``clock_gate``) stop the stress path when it is idle, the upsampling stages (P2 to P9) between line bursts, the fabric-domain tables between writes, and each SRAM between accesses.
 Fine gates are inferred by synthesis from the load enable of every stage register.
 The trial synthesis put 95.3% of the flops behind a clock gate.

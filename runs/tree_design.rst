@@ -67,3 +67,6 @@ Power in this table is ``scripts/power_ratios.sh`` with ``CHECK_SPEF=none`` on e
 The targets of 0.70 and 2.90 mW count on the final database with ``make power-ratios``.
 
 Global routing left no overflow; after its repair setup read -21.8 ps at SS (TNS -140.8 ps) and hold +7.8 ps, against -15.0 ps and +9.5 ps for release 1.0.1's build A.
+
+The tree stage at ``733cbec``, which names the drive buffers apart from their nets and opens both sessions through one procedure, ran again from the same ``5_place.odb`` with ``THREADS=8`` beside the build's detailed routing.
+It gave the same figures (59,273 cells, setup -40.1 ps, hold +10.0 ps), and its ``6_cts.odb`` written as DEF equals the build's once ``_drive_buffer`` is read as ``_drive``.

@@ -13,7 +13,7 @@ Partial load draws 48.5% of full-load power and idle 11.5% of its standard-cell 
 Release 1.0.1 is `47ca161`, where `signoff run --release` passed with all 30 groups, its `record` check 21 of 21 (Releases, below).
 `signoff/pending` holds one row, `dead_tree_buffers`: `make dead-tree`, which joined the own checks of `make signoff` after the release, fails on release 1.0.1's final database, where 14 tree buffers drive nothing but a dummy load. Flat timing across a hierarchy does not apply: the block is hardened flat, with no partition inside it.
 
-**Work towards release 1.1 (clock tree power).** Since `a27da1b` the tree stage builds a designed clock tree in place of the tree builder's balancing (specification, Clocking; run records, Designed clock tree), so `make signoff` on `main` rebuilds a tree that the committed views, which are release 1.0.1's, do not describe, and fails `rebuilt` until views from a build of the new tree are committed. Release 1.0.1 builds from `47ca161` as before.
+**Work towards release 1.1 (clock tree power).** Since `c9f3cc1` the tree stage builds a designed clock tree in place of the tree builder's balancing (specification, Clocking; run records, Designed clock tree), so `make signoff` on `main` rebuilds a tree that the committed views, which are release 1.0.1's, do not describe, and fails `rebuilt` until views from a build of the new tree are committed. Release 1.0.1 builds from `47ca161` as before.
 
 ## Targets and results
 

@@ -70,3 +70,45 @@ Global routing left no overflow; after its repair setup read -21.8 ps at SS (TNS
 
 The tree stage at ``733cbec``, which names the drive buffers apart from their nets and opens both sessions through one procedure, ran again from the same ``5_place.odb`` with ``THREADS=8`` beside the build's detailed routing.
 It gave the same figures (59,273 cells, setup -40.1 ps, hold +10.0 ps), and its ``6_cts.odb`` written as DEF equals the build's once ``_drive_buffer`` is read as ``_drive``.
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Detailed routing ended with 0 violations.
+The finish stage read setup -0.2 ps at SS and hold +3.1 ps at FF (release 1.0.1 build A: -16.0 and -0.5 ps), and the ECO's faster flavors brought setup to +2.7 ps at SS, hold +3.1 ps at FF, on 60,311 cells with an SLVT share of 21.0% (release 1.0.1: +7.0 ps, +2.3 ps, 61,194 cells, 19.8%).
+``make dead-tree`` on the final database: ``DEAD PASS: every tree cell drives a sink (pix_clk 926, fab_clk 619 tree cells walked)``.
+
+The build's drive buffers share their nets' names, so its SPEF names their pins where OpenSTA finds nets (``STA-1652 ... u_upsample.u_pipe_gate.u_icg_drive:86 not found``), and ``make clock-report`` on the final database failed: ``CLOCK FAIL: unparsed line in the parasitic annotation report:   _92339_/CLK``.
+The clock and power figures below come from a copy of the final database with the two nets renamed and extracted again with the same rules (``rcx_patterns.rules``).
+
+===================================  =========================  =========================
+Final database, func mode            Release 1.0.1 build A      First build, 1.1 tree
+===================================  =========================  =========================
+pix_clk insertion at SS (min/mean/max)  363.2 / 463.6 / 511.9 ps   264.5 / 363.4 / 398.6 ps
+pix_clk spread at SS, TT, FF         148.7, 104.1, 85.3 ps      134.1, 94.7, 73.1 ps
+pix_clk port register offset, SS     up to -36.5 ps             up to -38.9 ps
+fab_clk insertion at SS (mean)       352.5 ps                   295.5 ps
+fab_clk spread at SS, TT, FF         35.3, 30.0, 27.2 ps        97.6, 74.0, 64.4 ps
+Worst clock-path slew at SS          65.3 ps                    58.2 ps (pix_clk), 70.5 ps (fab_clk)
+Tree cells (make dead-tree)          1,448 and 511 dummy loads  1,545, no dummy load
+Dead tree cells                      14                         0
+Clock tree, idle (TT)                1.023 mW                   0.696 mW (target 0.70)
+Clock tree, full load (TT)           3.190 mW                   2.660 mW (target 2.90)
+Standard cells, full load (TT)       18.410 mW                  17.913 mW (at most 18.35)
+Idle / full, standard cells          11.5%                      10.1%
+Partial / full, total                48.5%                      47.7%
+===================================  =========================  =========================
+
+The clock figures are ``scripts/clock_report.tcl`` in func mode at each corner, and the power figures ``scripts/power_ratios.sh`` at TT, both on the renamed copy with its own extraction; the shift mode was not run on it.
+Every tree pin stayed within the 90 ps clock-path limit at every corner (``CLOCK PASS`` at SS, TT and FF).
+The idle figure meets its target by 4 uW, so it has no margin to speak of.
+``fab_clk`` is spread nearly three times as wide as in release 1.0.1: the AHB table gate sets its target, and its nested gates, which the tree stage hangs on the table gate's branch, end 40 to 50 ps late against it; setup at that clock's 2,500 ps period is far from critical, and hold met.
+
+``signoff run`` on the build (the committed views still release 1.0.1's) ended ``SIGNOFF FAIL francolin_bic (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, rebuilt, record``.
+Its timing group passed with setup +2.7 ps at SS and hold +3.1 ps at FF, and its electrical group passed.
+Every netlist reader stopped on the drive buffers' names (``Cannot add cell `\u_stress.u_unit_gate.u_icg_drive' because a signal with the same name was already created``), the parasitics group found the two drive nets unannotated, ``rebuilt`` found the build's Liberty views 1,007 entries away from the committed ones, and ``record`` had no power figure to compare.
+IR drop was therefore not measured on this build.
+
+Not done: a build at ``f8451f7`` or later from an empty folder, its views committed, ``make signoff`` on it and a second build to compare it with; the shift-mode clock report and the IR analysis of the designed tree.
+
+.. image:: tree_design_route.png

@@ -102,7 +102,7 @@ Partial / full, total                48.5%                      47.7%
 The clock figures are ``scripts/clock_report.tcl`` in func mode at each corner, and the power figures ``scripts/power_ratios.sh`` at TT, both on the renamed copy with its own extraction; the shift mode was not run on it.
 Every tree pin stayed within the 90 ps clock-path limit at every corner (``CLOCK PASS`` at SS, TT and FF).
 The idle figure meets its target by 4 uW, so it has no margin to speak of.
-``fab_clk`` is spread nearly three times as wide as in release 1.0.1: the AHB table gate sets its target, and its nested gates, which the tree stage hangs on the table gate's branch, end 40 to 50 ps late against it; setup at that clock's 2,500 ps period is far from critical, and hold met.
+``fab_clk`` is spread nearly three times as wide as in release 1.0.1: the AHB table gate sets its target, and its 128 nested gates, which the tree stage hangs on the table gate's branch, ended -19.3 to +58.4 ps from it (median +38.9 ps) after the last moves; setup at that clock's 2,500 ps period is far from critical, and hold met.
 
 ``signoff run`` on the build (the committed views still release 1.0.1's) ended ``SIGNOFF FAIL francolin_bic (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, rebuilt, record``.
 Its timing group passed with setup +2.7 ps at SS and hold +3.1 ps at FF, and its electrical group passed.

@@ -50,7 +50,7 @@ All results are from release 1.0.1's build A (`make signoff RECORD=1` at commit 
 - No `make signoff` of release 1.0.1 started from an empty build folder. Its committed views come from a build, so builds A and B ran every stage from empty folders at `6761f5e`, and `make signoff RECORD=1` at the commit that adds build A's views found every stage current by its content stamps. Build B, equal to build A at every stage, stands for the empty-folder build. The builds repeat at `THREADS=8` on this machine; other thread counts were not tried.
 - Which of `detailed_placement` and `optimize_mirroring` flipped one cell between two tree stages from equal databases was not isolated; the mirroring was dropped, and no later run has shown a difference.
 - The clock tree's delay chains are BUFx12 buffers ahead of the clock gates and the free branches, and toggle in every cycle: on closure run C's final database 95 of them drew 0.59 mW in idle, a fifth of idle power, and 14 tree buffers drove nothing but one of the tree builder's dummy loads (0.10 mW); the final databases of run D and release 1.0.1 hold the same 14 buffers by name (of 1,191 and 1,193), and what leaves that branch without sinks was not traced. `make dead-tree` names the 14 on release 1.0.1's final database and fails, so `make signoff` fails on it. An in-memory probe with BUFx2 chains saved 0.36 mW at partial load; the same change in the tree stage lost the hung port groups their taps and was stopped there (run records, Findings on run C's final database).
-- The designed tree on `main` is not yet signed off: its first build (run records, Designed clock tree) reached routing from an empty build folder, and no `make signoff` has run on it. In that build the tree stage's last round of moves after repair left 183 of 243 gates, groups and SRAM gates 8 ps or more off their target (worst -69.5 ps), since no delay buffers are added after repair, and at the tree stage 153 of the 1,763 `fab_clk` port registers lay more than 30 ps from that clock's mean (worst -55.3 ps, within 5% of its 2,500 ps period). The tree stage runs in two sessions because `repair_design` stopped on signal 11 in the session that built the tree; the cause in the tool was not traced. A variant with one delay buffer shared by the items early on one net left port registers up to 132.0 ps late and was not kept.
+- The designed tree on `main` is not yet signed off. Its first build (run records, Designed clock tree) ran from an empty build folder through the ECO (setup +2.7 ps at SS, hold +3.1 ps at FF in sign-off), but its drive buffers carried their nets' names, so sign-off's netlist readers, the parasitics group and `make clock-report` failed on it; `f8451f7` names them apart and no build has run since. On a copy with the two nets renamed the clock tree drew 0.696 mW idle and 2.660 mW at full load (targets 0.70 and 2.90 mW), so the idle target is met by 4 uW, and `fab_clk` spread 97.6 ps at SS against 35.3 ps in release 1.0.1. IR drop was not measured on the designed tree. In that build the tree stage's last round of moves after repair left 183 of 243 gates, groups and SRAM gates 8 ps or more off their target (worst -69.5 ps), since no delay buffers are added after repair, and at the tree stage 153 of the 1,763 `fab_clk` port registers lay more than 30 ps from that clock's mean (worst -55.3 ps, within 5% of its 2,500 ps period). The tree stage runs in two sessions because `repair_design` stopped on signal 11 in the session that built the tree; the cause in the tool was not traced. A variant with one delay buffer shared by the items early on one net left port registers up to 132.0 ps late and was not kept.
 - The static IR drop is 2.22% on VDD and 2.32% on VSS, leaving the chip 0.7 points of each rail's 3%. Its worst point lies in the row in the 2.7 um gap between the stacked gain banks, among 16 BUFx12 delay buffers of the pix_clk tree placed side by side; that row's rails are fed through via stacks every 5.4 um, so the earlier reading that the grid feeds it only at its ends was wrong. The drop was not analysed again with those buffers moved.
 - The bench's pixel clock runs at 0.942 ns rather than 0.941 ns, since each half period of 0.4705 ns is rounded to the 1 ps precision (the power windows' cycle counts show it); power figures come from toggle counts over simulated time, so they read about 0.1% low, alike in every run.
 - Synthesis names the bits of the unpacked array `recent_events` in `bic_status` `recent_events[0][0]` to `[0][11]`, and sign-off's RTL comparison then fails. The ECO stage renames those eight registers after checking each one's source; another unpacked array register would need the same.

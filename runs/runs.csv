@@ -53,7 +53,7 @@ release_1_0_1_a_eco,2026-12-27,6761f5e,ECO,61194,8104.9,7.0,0.0,2.3,0,0,23 cells
 release_1_0_1_b,2026-12-27,6761f5e,ECO,61194,8104.9,7.0,0.0,2.3,0,0,build B from another empty folder; 46 of 46 files equal to build A (scripts/compare_builds.sh)
 release_1_0_1_signoff,2026-12-27,1bbb6fa,sign-off,61194,8104.9,7.0,0.0,2.34,0,0,SIGNOFF PASS 29 groups on build A; IR 2.24% VDD 2.35% VSS; power 32.00 mW; clock-path slew 65.3 ps SS
 release_1_0_1_release,2026-12-27,47ca161,sign-off --release,61194,8104.9,7.0,0.0,2.34,0,0,SIGNOFF PASS 30 groups including record 21 of 21; release 1.0.1
-tree_1_1_trial_1,2026-12-27,c9f3cc1,tree built (trial),58242,7730.1,-216.0,-7144.2,-38.0,,,first designed tree on release 1.0.1's placement; 304 delay cells; clock tree 0.561 mW idle 2.161 mW full at TT on estimated wires
+tree_1_1_trial_1,2026-12-27,862dd8a with an uncommitted tree stage,tree built (trial),58242,7730.1,-216.0,-7144.2,-38.0,,,first designed tree on release 1.0.1's placement; 304 delay cells; clock tree 0.561 mW idle 2.161 mW full at TT on estimated wires
 tree_1_1_trial_2,2026-12-27,c9f3cc1,tree built (trial),58158,7727.8,-123.8,-3735.5,-40.3,,,ungated registers on the trunk while built; 189 delay cells; clock tree 0.587 mW idle 2.206 mW full
 tree_1_1_build_1_cts,2026-12-27,06aa7fd,cts,59273,7824.7,-40.1,-96.1,10.0,,,first build of the designed tree; clock tree 0.559 mW idle 2.207 mW full at TT on estimated wires
 tree_1_1_build_1_groute,2026-12-27,06aa7fd,groute,,,-21.8,-140.8,7.8,0,,after repair

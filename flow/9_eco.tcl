@@ -119,6 +119,58 @@ proc cell_slack {outputs side} {
   return $slack
 }
 
+# A setup miss at a clock gate's enable is a gating check, which the rounds above cannot close once
+# its logic is on the fastest flavor, since the gate is a clock cell. A faster flavor of the gate has
+# a shorter enable setup time (ICGx5 at SS: 64.4 ps on RVT), but it also clocks the gate's branch a
+# few ps earlier, so a step is kept only where the enable's setup slack rises and neither the worst
+# setup slack at the slow corner nor the worst hold slack at the fast corner falls. In the builds of
+# 4db4e3f, gain_data[63] into the port-group gate _92508_ missed by 1.8 ps, and its LVT flavor gave
+# the enable +13.2 ps in a probe on the final database.
+proc gate_enable_misses {} {
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} { dict set gates [$inst getName] $inst }
+  }
+  return [by_name [dict values $gates]]
+}
+set gates_faster 0
+set gates_kept_back 0
+for {set round 1} {$round <= 2} {incr round} {
+  set stepped 0
+  foreach inst [gate_enable_misses] {
+    set faster [flavor_master $inst faster]
+    if {$faster eq "NULL"} continue
+    sta::arrivals_invalid
+    lassign [corner_slack slow max] setup_before
+    lassign [corner_slack fast min] hold_before
+    set enable_before [cell_slack [list [$inst getName]/ENA] max]
+    set master [$inst getMaster]
+    $inst swapMaster $faster
+    sta::arrivals_invalid
+    lassign [corner_slack slow max] setup_after
+    lassign [corner_slack fast min] hold_after
+    set enable_after [cell_slack [list [$inst getName]/ENA] max]
+    if {$enable_after <= $enable_before || $setup_after < $setup_before || $hold_after < $hold_before} {
+      $inst swapMaster $master
+      incr gates_kept_back
+      puts [format "ECO: gate %s kept on %s: enable %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        [$inst getName] [$master getName] $enable_before $enable_after $setup_before $setup_after $hold_before $hold_after]
+      continue
+    }
+    puts [format "ECO: gate %s to %s: enable %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+      [$inst getName] [$faster getName] $enable_before $enable_after $setup_before $setup_after $hold_before $hold_after]
+    incr gates_faster
+    incr stepped
+  }
+  if {$stepped == 0} break
+}
+puts [format "ECO: %d clock gate steps to a faster flavor, %d kept back; %d setup misses left" \
+  $gates_faster $gates_kept_back [setup_misses]]
+
 # Standard-cell leakage in uW at the typical corner, without the SRAMs
 proc cell_leakage {} {
   set power [sta::design_power [sta::find_scene typical]]

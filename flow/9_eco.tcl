@@ -216,6 +216,29 @@ proc load_slew {outputs} {
 # at the slow corner and 5 ps of hold slack at the fast one, or its hold slack before, and its loads
 # stay 10 ps below the library's 320 ps slew limit. Without the slew bound, closure run C's swaps
 # left 33 pins at up to 324 ps, behind fanout buffers of 40 loads.
+# Return the names of the swapped cells that lie on, or load a net of, a path below the floor at the
+# slow (setup) or fast (hold) corner, in name order
+proc swaps_near_paths {swapped setup_floor hold_floor} {
+  set near {}
+  foreach {delay scene floor} [list max slow $setup_floor min fast $hold_floor] {
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max $floor -group_path_count 10000 \
+        -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port]} {
+          set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+          if {[dict exists $swapped $name]} { dict set near $name 1 }
+        }
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+          set name [[[sta::sta_to_db_pin $load] getInst] getName]
+          if {[dict exists $swapped $name]} { dict set near $name 1 }
+        }
+      }
+    }
+  }
+  return [lsort [dict keys $near]]
+}
+
 set setup_margin 15.0
 set hold_margin 5.0
 set slew_ceiling 310.0
@@ -258,9 +281,30 @@ foreach threshold {150 80 40 25} {
     }
   }
 
-  # Give back the whole pass if the worst slack at either corner fell by more than half a picosecond,
-  # which a swap can cause off its own paths. Search the worst slack afresh, since after thousands of
-  # swaps the incremental figure read -2224 ps where the paths gave -33 ps.
+  # A swap can lower a path off its own cells, since a flavor's input pins load the net that drives
+  # them differently. Where the worst slack at either corner fell by more than half a picosecond, give
+  # back first the swaps whose cells lie on or load a net of a path now below that floor, then the
+  # whole pass if that is not enough. Search the worst slack afresh, since after thousands of swaps
+  # the incremental figure read -2224 ps where the paths gave -33 ps. In the builds of 0a78eb8, whose
+  # passes start at +2.9 ps, the whole pass above 80 ps went back (3,303 cells).
+  set setup_floor [expr {min($setup_start, $setup_margin) - 0.5}]
+  set pass_hold_floor [expr {min($hold_start, $hold_margin) - 0.5}]
+  for {set check 1} {$check <= 5} {incr check} {
+    sta::arrivals_invalid
+    lassign [corner_slack slow max] setup_now
+    lassign [corner_slack fast min] hold_now
+    if {$setup_now >= $setup_floor && $hold_now >= $pass_hold_floor} break
+    set undo [swaps_near_paths $swapped $setup_floor $pass_hold_floor]
+    puts [format "ECO: leakage pass above %d ps, check %d: setup %.1f ps, hold %.1f ps, %d swaps near the paths below the floor given back" \
+      $threshold $check $setup_now $hold_now [llength $undo]]
+    if {![llength $undo]} break
+    foreach name $undo {
+      [$block findInst $name] swapMaster [dict get $swapped $name]
+      dict unset swapped $name
+      dict set kept $name 1
+      incr given_back
+    }
+  }
   sta::arrivals_invalid
   lassign [corner_slack slow max] setup_now
   lassign [corner_slack fast min] hold_now

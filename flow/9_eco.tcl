@@ -121,11 +121,14 @@ proc cell_slack {outputs side} {
 
 # A setup miss at a clock gate's enable is a gating check, which the rounds above cannot close once
 # its logic is on the fastest flavor, since the gate is a clock cell. A faster flavor of the gate has
-# a shorter enable setup time (ICGx5 at SS: 64.4 ps on RVT), but it also clocks the gate's branch a
-# few ps earlier, so a step is kept only where the enable's setup slack rises and neither the worst
-# setup slack at the slow corner nor the worst hold slack at the fast corner falls. In the builds of
-# 4db4e3f, gain_data[63] into the port-group gate _92508_ missed by 1.8 ps, and its LVT flavor gave
-# the enable +13.2 ps in a probe on the final database.
+# a shorter enable setup time (ICGx5 at SS: 64.4 ps on RVT), but it also clocks the gate's branch
+# earlier, by 11.8 ps at SS from RVT to LVT, which took the port skew at SS to 47.6 ps against its
+# 47.05 ps limit in the builds of 4fc2b54. So the branch's last buffers, which drive its registers,
+# step one flavor slower to give that time back, and the steps are kept only where the enable's setup
+# slack rises, neither the worst setup slack at the slow corner nor the worst hold slack at the fast
+# corner falls, and the branch's earliest and latest registers stay within 2 ps of their arrivals at
+# the slow corner. In the builds of 4db4e3f, gain_data[63] into the port-group gate _92508_ missed by
+# 1.8 ps.
 proc gate_enable_misses {} {
   set gates {}
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 \
@@ -136,6 +139,46 @@ proc gate_enable_misses {} {
     if {[regexp {^ICG} [[$inst getMaster] getName]]} { dict set gates [$inst getName] $inst }
   }
   return [by_name [dict values $gates]]
+}
+
+# Return the buffers of a gate's branch that drive its registers, and the registers' clock pins
+proc gate_branch {gate} {
+  set buffers {}
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_state_cell $inst] && ![regexp {^ICG} [[$inst getMaster] getName]]} {
+        set drives_register 1
+        lappend pins $iterm
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$drives_register && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      lappend buffers [$driver getInst]
+    }
+  }
+  return [list [by_name $buffers] $pins]
+}
+
+# Return the earliest and latest clock arrival at the slow corner over a list of clock pins
+proc arrival_range {pins} {
+  set early 1e9
+  set late -1e9
+  foreach iterm $pins {
+    set arrival [pin_arrival $iterm]
+    if {$arrival eq ""} continue
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  return [list $early $late]
 }
 set gates_faster 0
 set gates_kept_back 0
@@ -148,21 +191,32 @@ for {set round 1} {$round <= 2} {incr round} {
     lassign [corner_slack slow max] setup_before
     lassign [corner_slack fast min] hold_before
     set enable_before [cell_slack [list [$inst getName]/ENA] max]
-    set master [$inst getMaster]
+    lassign [gate_branch $inst] buffers pins
+    lassign [arrival_range $pins] early_before late_before
+    set steps [list $inst [$inst getMaster]]
     $inst swapMaster $faster
+    foreach buffer $buffers {
+      set slower [flavor_master $buffer slower]
+      if {$slower eq "NULL"} continue
+      lappend steps $buffer [$buffer getMaster]
+      $buffer swapMaster $slower
+    }
     sta::arrivals_invalid
     lassign [corner_slack slow max] setup_after
     lassign [corner_slack fast min] hold_after
     set enable_after [cell_slack [list [$inst getName]/ENA] max]
-    if {$enable_after <= $enable_before || $setup_after < $setup_before || $hold_after < $hold_before} {
-      $inst swapMaster $master
+    lassign [arrival_range $pins] early_after late_after
+    set text [format "enable %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d buffers slower, registers %.1f to %.1f ps, were %.1f to %.1f ps" \
+      $enable_before $enable_after $setup_before $setup_after $hold_before $hold_after [expr {[llength $steps] / 2 - 1}] \
+      $early_after $late_after $early_before $late_before]
+    if {$enable_after <= $enable_before || $setup_after < $setup_before || $hold_after < $hold_before
+        || abs($early_after - $early_before) > 2.0 || abs($late_after - $late_before) > 2.0} {
+      foreach {cell master} $steps { $cell swapMaster $master }
       incr gates_kept_back
-      puts [format "ECO: gate %s kept on %s: enable %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-        [$inst getName] [$master getName] $enable_before $enable_after $setup_before $setup_after $hold_before $hold_after]
+      puts "ECO: gate [$inst getName] kept on [[$inst getMaster] getName]: $text"
       continue
     }
-    puts [format "ECO: gate %s to %s: enable %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-      [$inst getName] [$faster getName] $enable_before $enable_after $setup_before $setup_after $hold_before $hold_after]
+    puts "ECO: gate [$inst getName] to [$faster getName]: $text"
     incr gates_faster
     incr stepped
   }

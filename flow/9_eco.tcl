@@ -126,8 +126,8 @@ proc cell_slack {outputs side} {
 # 47.05 ps limit in the builds of 4fc2b54. So the branch's last buffers, which drive its registers,
 # step one flavor slower to give that time back, and the steps are kept only where the enable's setup
 # slack rises, neither the worst setup slack at the slow corner nor the worst hold slack at the fast
-# corner falls, and the branch's earliest and latest registers stay within 2 ps of their arrivals at
-# the slow corner. In the builds of 4db4e3f, gain_data[63] into the port-group gate _92508_ missed by
+# corner falls, and the branch's registers stay within the span of arrivals at the slow corner that
+# they had, give or take 2 ps. In the builds of 4db4e3f, gain_data[63] into the port-group gate _92508_ missed by
 # 1.8 ps.
 proc gate_enable_misses {} {
   set gates {}
@@ -210,7 +210,7 @@ for {set round 1} {$round <= 2} {incr round} {
       $enable_before $enable_after $setup_before $setup_after $hold_before $hold_after [expr {[llength $steps] / 2 - 1}] \
       $early_after $late_after $early_before $late_before]
     if {$enable_after <= $enable_before || $setup_after < $setup_before || $hold_after < $hold_before
-        || abs($early_after - $early_before) > 2.0 || abs($late_after - $late_before) > 2.0} {
+        || $early_after < $early_before - 2.0 || $late_after > $late_before + 2.0} {
       foreach {cell master} $steps { $cell swapMaster $master }
       incr gates_kept_back
       puts "ECO: gate [$inst getName] kept on [[$inst getMaster] getName]: $text"

@@ -61,12 +61,14 @@ else
   failures=$((failures + 1))
 fi
 
-# Weaken one clock buffer in a copy of the final database, and time it under a 90 ps clock-path slew limit
+# Weaken one clock buffer in a copy of the final database, and time it under a 90 ps clock-path slew limit.
+# The damage takes the buffer that drives the most flop clock pins, whose clock follows the tree: a pix_clk
+# buffer in release 1.0.1, fab_clk's group_clock_buffer_18 in release 1.1.
 if ! wanted clock_slew; then
   :
 elif echo "TEST: clock_slew damage" && CHECK_DB="$project/build/flow/final.odb" DAMAGED_DB="$work/clock_slew.odb" \
   openroad -no_splash -exit "$project/tests/cases/damage_clock_slew.tcl" > "$work/clock_slew_damage.log" 2>&1; then
-  expect_failure clock_slew '^CLOCK FAIL: slow corner, func mode, .*pix_clk [0-9]+ tree pins over 90\.0 ps' \
+  expect_failure clock_slew '^CLOCK FAIL: slow corner, func mode, .*(pix_clk|fab_clk) [0-9]+ tree pins over 90\.0 ps' \
     env CHECK_DB="$work/clock_slew.odb" CHECK_SPEF="$project/build/flow/final_slow.spef" CHECK_CORNER=slow \
     CHECK_EXTRA_SDC="$project/tests/cases/clock_slew_limit.sdc" openroad -no_splash -exit "$project/scripts/clock_report.tcl"
 else

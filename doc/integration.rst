@@ -5,7 +5,7 @@ Integration notes
 These notes tell you how to place it, join its supplies and clocks, and time it at the chip level.
 What the ports carry is in the interface description (:doc:`interface`), and the function behind them in the specification (:doc:`specification`).
 
-Unless a section says otherwise, every figure here comes from the final database of release 1.0.1's build A (run records, Release 1.0.1 builds), whose stages ran from an empty build folder at commit ``6761f5e`` and wrote the views (``make views``); ``make signoff`` at ``1bbb6fa`` signed it off. A second build from another empty folder gave the same files at every stage.
+Unless a section says otherwise, every figure here comes from the final database of release 1.1's build A (run records, Release 1.1 builds), whose stages ran from an empty build folder at commit ``4db4e3f``, the ECO stage onward again at ``6dead39``, and wrote the views (``make views``); ``make signoff`` at ``e64b084`` signed it off. A second build from another empty folder gave the same files at every stage.
 
 Views
 -----
@@ -41,7 +41,7 @@ The L therefore has its corners at (0, 0), (200.556, 0), (200.556, 44.550), (110
 The abstract's ``SIZE`` is the whole box.
 Its obstructions cover the L on every metal layer, M1 to M9, and nothing in the notch, so your router can use the notch on every layer.
 If a shape of the layout reaches into the notch, the abstract obstructs that shape as well, so that it stays true of the layout, and ``make check-lef`` then fails.
-On the second pass it did, since the top rail of the last row under the notch reached 9 nm into it; the row below the notch now ends at the notch's west edge, and ``make check-lef`` passes on release 1.0.1's abstract.
+On the second pass it did, since the top rail of the last row under the notch reached 9 nm into it; the row below the notch now ends at the notch's west edge, and ``make check-lef`` passes on release 1.1's abstract, which equals release 1.0.1's.
 
 The abstract has no ``OVERLAP`` outline.
 ASAP7's technology LEF leaves the ``OVERLAP`` layer commented out, and OpenROAD, reading an abstract that names it, reports ``[WARNING ODB-0176] error: undefined layer (OVERLAP) referenced`` and drops every obstruction of the macro.
@@ -79,7 +79,7 @@ Sign-off measures the block's own drop at TT, with 2 mW counted for each SRAM.
 
 .. include:: integration_supply.inc
 
-In release 1.0.1 the block's own drop is 2.24% on VDD and 2.35% on VSS, on a row in the gap between the stacked gain banks at (73.764, 89.37), among the clock tree's delay buffers, which leaves the chip about 0.65 points of each rail's 3%. Budget your grid for that share. Closure run A, with 4,500 fewer cells, dropped 1.11% and 1.24%.
+In release 1.1 the block's own drop is 1.07% on VDD and 1.09% on VSS, at the stress accumulator bank 0 SRAM (``u_stress.u_acc_bank0.u_macro``, at (5.545, 111.984)), whose power is an estimate of 2 mW for each macro, which leaves the chip about 1.9 points of each rail's 3%. Budget your grid for that share. In release 1.0.1, whose clock tree placed 16 BUFx12 delay buffers side by side in the gap between the stacked gain banks, it was 2.24% and 2.35% there.
 
 Clocks
 ------
@@ -126,7 +126,7 @@ A positive margin is time that the block leaves unused.
 The Liberty views carry the specification's 5% on-chip variation, and 10% on the SRAM macros, as sign-off applies it.
 Each setup or hold constraint and each clock-to-output delay is moved by the slack that the derates take from its port in sign-off, at the constraints' port slew and load, the delays of the slow view by the setup slack and those of the fast view by the hold slack, so that the views read sign-off's port margins.
 Set the derates of the block instance to 1.0 (``set_timing_derate`` on that instance), so that the chip-level timing does not derate the block's arcs again, and keep your own derates for the logic around it.
-In release 1.0.1 sign-off's worst setup slack at SS is +7.0 ps, inside the block, and every port path meets its budget. Hold at FF is +2.3 ps inside the block, a small margin: time hold flat across the boundary, with the block's netlist and parasitics, rather than from the views alone.
+In release 1.1 sign-off's worst setup slack at SS is +2.7 ps, inside the block, and every port path meets its budget. Hold at FF is +3.0 ps inside the block, a small margin: time hold flat across the boundary, with the block's netlist and parasitics, rather than from the views alone.
 Take sign-off's figures as binding.
 The views model ``func`` only, so time scan shift from the netlist, the parasitics and ``francolin_bic_shift.sdc``.
 They list ``VDD`` and ``VSS`` as plain input pins, without ``pg_pin`` groups.

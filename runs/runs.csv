@@ -59,3 +59,9 @@ tree_1_1_build_1_cts,2026-12-27,06aa7fd,cts,59273,7824.7,-40.1,-96.1,10.0,,,firs
 tree_1_1_build_1_groute,2026-12-27,06aa7fd,groute,,,-21.8,-140.8,7.8,0,,after repair
 tree_1_1_build_1_eco,2026-12-27,06aa7fd,eco,60311,7996.2,2.7,0.0,3.1,,0,route 0 violations; finish -0.2 ps
 tree_1_1_build_1_signoff,2026-12-27,06aa7fd,sign-off,60311,7996.2,2.7,0.0,3.1,,,SIGNOFF FAIL: netlist readers stop on the drive buffers' names (fixed in f8451f7); views not committed; clock tree 0.696 mW idle 2.660 mW full on a renamed copy
+release_1_1_a_cts,2026-12-27,4db4e3f,cts,59273,7824.7,-40.1,-96.1,10.0,,,build A of release 1.1 from an empty build folder; build B equal at every stage
+release_1_1_a_groute,2026-12-27,4db4e3f,groute,60311,7996.2,-21.8,-140.8,7.8,0,,after repair
+release_1_1_a_finish,2026-12-27,4db4e3f,finish,60311,7996.2,-2.1,-2.3,3.0,,0,route 0 violations in 76 min
+release_1_1_a_eco_1,2026-12-27,4db4e3f,eco,60311,7996.2,-1.7,-1.7,3.0,,,gain_data[63] into the gate _92508_ -1.8 ps in signoff run --only timing
+release_1_1_a_eco_2,2026-12-27,4fc2b54,eco,60311,7996.2,2.7,0.0,3.0,,,gate _92508_ on LVT (0a78eb8); port skew 47.6 ps at SS in sign-off against 47.05 ps; leakage -6.2%
+release_1_1_a_eco_3,2026-12-27,6dead39,eco,60311,7996.2,2.7,0.0,3.0,,,gate _92508_ on LVT and its six last buffers a flavor slower; build B equal

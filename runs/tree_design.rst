@@ -109,6 +109,7 @@ Its timing group passed with setup +2.7 ps at SS and hold +3.1 ps at FF, and its
 Every netlist reader stopped on the drive buffers' names (``Cannot add cell `\u_stress.u_unit_gate.u_icg_drive' because a signal with the same name was already created``), the parasitics group found the two drive nets unannotated, ``rebuilt`` found the build's Liberty views 1,007 entries away from the committed ones, and ``record`` had no power figure to compare.
 IR drop was therefore not measured on this build.
 
-Not done: a build at ``f8451f7`` or later from an empty folder, its views committed, ``make signoff`` on it and a second build to compare it with; the shift-mode clock report and the IR analysis of the designed tree.
+Builds A and B of release 1.1 at ``4db4e3f`` and later, their sign-off with the shift-mode clock report and the IR analysis of the designed tree, are in the run records, Release 1.1 builds.
+On the renamed copy of this build's final database, ``signoff run --only power,ir`` read 1.07% on VDD and 1.09% on VSS, and the clock report passed in the shift mode at SS, TT and FF.
 
 .. image:: tree_design_route.png

@@ -4,40 +4,41 @@ francolin-bic is the OLED burn-in compensation block of a tablet display driver.
 It handles one pixel per clock at 1.0625 GHz: it weights each pixel's stress into per-block sums that leave on a stream to the compensation-memory controller, and it multiplies each pixel by a gain interpolated from per-block gains that the controller sends back.
 It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 50,000 cells.
 
-![Routed layout of release 1.0.1, supply grid hidden](runs/release_1_0_1_route.png)
+![Routed layout of release 1.1, supply grid hidden](runs/release_1_1_route.png)
 
-**Status: release 1.0.1, signed off at `1bbb6fa`. `make signoff RECORD=1` ended `SIGNOFF PASS` with every own check passing (build A).** Builds A and B ran every stage side by side from empty build folders at `6761f5e` with `THREADS=8`, and gave equal files at every stage (run records, Release 1.0.1 builds). `1bbb6fa` adds build A's views; `make signoff RECORD=1` there found every stage's stamp equal and ran no stage again.
-It ended `SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record` and `SIGNOFF TARGET PASS`: every own check passed, the clock report passed at every corner and mode, and every check failed on its bad input.
-Setup has +7.0 ps at SS, hold +2.3 ps at FF, port skew 31.3 ps at SS; no pin is over the slew limit, no clock-tree pin is over 65.3 ps at SS, the static IR drop is 2.24% on VDD and 2.35% on VSS, and the router left no marker.
-Partial load draws 48.5% of full-load power and idle 11.5% of its standard-cell power (`make power-ratios`, whole line periods as in release 1.0).
-Release 1.0.1 is `47ca161`, where `signoff run --release` passed with all 30 groups, its `record` check 21 of 21 (Releases, below).
-`signoff/pending` holds one row, `dead_tree_buffers`: `make dead-tree`, which joined the own checks of `make signoff` after the release, fails on release 1.0.1's final database, where 14 tree buffers drive nothing but a dummy load. Flat timing across a hierarchy does not apply: the block is hardened flat, with no partition inside it.
-
-**Work towards release 1.1 (clock tree power).** Since `c9f3cc1` the tree stage builds a designed clock tree in place of the tree builder's balancing (specification, Clocking; run records, Designed clock tree), so `make signoff` on `main` rebuilds a tree that the committed views, which are release 1.0.1's, do not describe, and fails `rebuilt` until views from a build of the new tree are committed. Release 1.0.1 builds from `47ca161` as before.
+**Status: release 1.1 (clock tree power) in sign-off. `make signoff RECORD=1` at `e64b084` ended `SIGNOFF PASS` with every own check passing (build A); its target failed on one check on a bad input.** Builds A and B ran every stage side by side from empty build folders at `4db4e3f` with `THREADS=8`, and the ECO stage onward again at `6dead39`, whose earlier stage inputs are the same; they gave equal files at every stage (run records, Release 1.1 builds). `e64b084` adds build A's views; `make signoff RECORD=1` there found every stage's stamp equal and ran no stage again.
+It ended `SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record`; every own check passed and the clock report passed at every corner and mode, but the target ended `SIGNOFF TARGET FAIL: test-own-checks`. The clock report's bad input weakens the buffer that drives the most flop clock pins, which in the designed tree is a `fab_clk` buffer, and the report failed on it (`CLOCK FAIL: slow corner, func mode, ... fab_clk 25 tree pins over 90.0 ps, worst 350.3 ps`), but the expected line named `pix_clk`; `5e086d3` lets it name either clock.
+Setup has +2.7 ps at SS, hold +3.0 ps at FF, port skew 37.0 ps at SS; no pin is over the slew limit, no clock-tree pin is over 70.5 ps at SS, the static IR drop is 1.07% on VDD and 1.09% on VSS, and the router left no marker.
+The designed clock tree draws 0.696 mW at idle and 2.660 mW at full load (targets 0.70 and 2.90 mW; release 1.0.1: 1.023 and 3.190 mW), standard cells 17.909 mW at full load (at most 18.35 mW); partial load draws 47.7% of full-load power and idle 10.0% of its standard-cell power (`make power-ratios`). `make dead-tree` finds no tree cell without a sink, and the pending list is empty.
+Release 1.0.1 (`47ca161`) stays signed off and buildable from its commit. Flat timing across a hierarchy does not apply: the block is hardened flat, with no partition inside it.
 
 ## Targets and results
 
-All results are from release 1.0.1's build A (`make signoff RECORD=1` at commit `1bbb6fa`) unless the row says otherwise.
+All results are from release 1.1's build A (`make signoff RECORD=1` at commit `e64b084`) unless the row says otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock (pix_clk, SS, 5% OCV, 28 ps uncertainty) | 941 ps | setup +7.0 ps at SS, hold +2.3 ps at FF (met) | sign-off |
-| Scan shift (fab_clk and pix_clk at 200 MHz) | met | setup +391.2 ps at SS, hold +2.3 ps at FF | sign-off, mode shift |
-| Port skew at port registers | 47.05 ps | 31.3 ps at SS at pix_clk | sign-off |
-| Clock-pin slew (TT) | 60 ps | 36.6 ps | sign-off |
-| Clock-path slew (SS) | 90 ps | 65.3 ps at SS, every tree pin below 90 ps; pix_clk spread 148.7 ps | `make clock-report` |
-| Slew and capacitance | Liberty limits | no pin over; worst slew 307.1 ps at SS against 320 ps | sign-off |
+| Clock (pix_clk, SS, 5% OCV, 28 ps uncertainty) | 941 ps | setup +2.7 ps at SS, hold +3.0 ps at FF (met) | sign-off |
+| Scan shift (fab_clk and pix_clk at 200 MHz) | met | setup +419.2 ps at SS, hold +3.0 ps at FF | sign-off, mode shift |
+| Port skew at port registers | 47.05 ps | 37.0 ps at SS at pix_clk | sign-off |
+| Clock-pin slew (TT) | 60 ps | 32.8 ps | sign-off |
+| Clock-path slew (SS) | 90 ps | 70.5 ps at SS (fab_clk), every tree pin below 90 ps at every corner; pix_clk spread 134.1 ps | `make clock-report` |
+| Clock tree power at idle (TT) | at most 0.70 mW | 0.696 mW (release 1.0.1: 1.023 mW) | `make power-ratios` |
+| Clock tree power at full load (TT) | at most 2.90 mW | 2.660 mW (release 1.0.1: 3.190 mW) | `make power-ratios` |
+| Standard-cell power at full load (TT) | at most 18.35 mW | 17.909 mW | `make power-ratios` |
+| Tree cells without a sink | none | none of 926 (pix_clk) and 619 (fab_clk) | `make dead-tree` |
+| Slew and capacitance | Liberty limits | no pin over; worst slew 316.2 ps at SS against 320 ps | sign-off |
 | Latency, port to port | at most 20 cycles, fixed | 13 cycles, checked on every pixel of every run | bench, all runs |
 | Pixel rate at full load | 849.3 Mpixel/s | 850.17 Mpixel/s | bench `+test=workload` |
-| Cells | about 50,000 | 51,700 at synthesis, 61,194 after the tree, repair and routing | build A |
+| Cells | about 50,000 | 51,700 at synthesis, 60,311 after the tree, repair and routing | build A |
 | Outline | 200.556 x 133.920 um box, at most 26,859 um2 | 26,858.5 um2, notch 90.2 x 89.4 um | sign-off goal |
-| Utilization over the L | 54% at the start | 55.1% at the floorplan, 63.8% after routing | build A |
+| Utilization over the L | 54% at the start | 55.1% at the floorplan, 63.3% after routing | build A |
 | Flops behind clock gates | at least 92% | 95.4% (6,502 of 6,817) | `scripts/gating_vt.tcl` |
-| SLVT share of cells | at most 28% | 19.8% (12,116 of 61,194) | `scripts/gating_vt.tcl` |
-| Idle power / full load (standard cells, TT) | at most 15% | 11.5% | `scripts/power_ratios.sh` |
-| Partial-load power / full load (TT) | at most 55% | 48.5% on total power, 46.6% on standard cells, over four whole line periods (33.3% of cycles valid) | `scripts/power_ratios.sh` |
-| Power at full load (TT) | reported | 32.00 mW in sign-off, 13.61 mW of it in the macros (12 mW of that the limits' 2 mW for each macro) | sign-off |
-| Static IR drop per rail | at most 3% | 2.24% on VDD, 2.35% on VSS | sign-off |
+| SLVT share of cells | at most 28% | 20.9% (12,594 of 60,311) | `scripts/gating_vt.tcl` |
+| Idle power / full load (standard cells, TT) | at most 15% | 10.0% | `scripts/power_ratios.sh` |
+| Partial-load power / full load (TT) | at most 55% | 47.7% on total power, 45.7% on standard cells, over four whole line periods (33.3% of cycles valid) | `scripts/power_ratios.sh` |
+| Power at full load (TT) | reported | 31.47 mW in sign-off, 13.61 mW of it in the macros (12 mW of that the limits' 2 mW for each macro) | sign-off |
+| Static IR drop per rail | at most 3% | 1.07% on VDD, 1.09% on VSS | sign-off |
 | Router markers, DRC | none | 0 markers, 0 violations | sign-off |
 | Control outputs after reset | never unknown | none unknown after both resets, zero and random inputs | `scripts/xprop_reset.sh` (Icarus) |
 | Multiplier operands on invalid cycles | no toggle | no operand of any multiplier changed without a valid pixel in its stage | `scripts/operand_check.sh` |
@@ -46,12 +47,13 @@ All results are from release 1.0.1's build A (`make signoff RECORD=1` at commit 
 
 ## Known limitations
 
-- Setup at SS has 7.0 ps to spare in release 1.0.1, on the normalization's path from `p8_reciprocal[5]` into `p9_low[27]`. The finish stage read -16.0 ps (`u_position.p1_code[17]` into `u_stress.s2_high[0][22]`), and the ECO's faster flavors on 23 cells closed it; hold at FF has 2.3 ps.
-- No `make signoff` of release 1.0.1 started from an empty build folder. Its committed views come from a build, so builds A and B ran every stage from empty folders at `6761f5e`, and `make signoff RECORD=1` at the commit that adds build A's views found every stage current by its content stamps. Build B, equal to build A at every stage, stands for the empty-folder build. The builds repeat at `THREADS=8` on this machine; other thread counts were not tried.
+- Setup at SS has 2.7 ps to spare in release 1.1, on the normalization's path from `p8_reciprocal[3]` into `p9_low[27]`, and hold at FF 3.0 ps. The finish stage read -2.1 ps, and after the ECO's logic swaps `gain_data[63]` still missed the enable of `_92508_`, the gate of the gain ingest's port groups, by 1.8 ps: its logic was SLVT already. The ECO now steps such a gate to a faster flavor and its branch's last buffers a flavor slower, so that its registers keep their arrivals (run records, Release 1.1 builds); that rule has met one case so far.
+- No `make signoff` of release 1.1 started from an empty build folder, and no single run went through every stage at one commit. Builds A and B ran every stage from empty folders at `4db4e3f`, and the ECO stage onward again at `0a78eb8`, `4fc2b54`, `c4e81e6` and `6dead39` as the ECO changed; `make signoff RECORD=1` at `e64b084`, which adds build A's views to `6dead39`, found every stage current by its content stamps. The two builds were equal at every stage after the rounds at `4db4e3f`, `4fc2b54` and `6dead39`; the rounds at `0a78eb8` and `c4e81e6` were stopped after their ECO stage, once its log had been read. They repeat at `THREADS=8` on this machine; other thread counts were not tried.
 - Which of `detailed_placement` and `optimize_mirroring` flipped one cell between two tree stages from equal databases was not isolated; the mirroring was dropped, and no later run has shown a difference.
-- The clock tree's delay chains are BUFx12 buffers ahead of the clock gates and the free branches, and toggle in every cycle: on closure run C's final database 95 of them drew 0.59 mW in idle, a fifth of idle power, and 14 tree buffers drove nothing but one of the tree builder's dummy loads (0.10 mW); the final databases of run D and release 1.0.1 hold the same 14 buffers by name (of 1,191 and 1,193), and what leaves that branch without sinks was not traced. `make dead-tree` names the 14 on release 1.0.1's final database and fails, so `make signoff` fails on it. An in-memory probe with BUFx2 chains saved 0.36 mW at partial load; the same change in the tree stage lost the hung port groups their taps and was stopped there (run records, Findings on run C's final database).
-- The designed tree on `main` is not yet signed off. Its first build (run records, Designed clock tree) ran from an empty build folder through the ECO (setup +2.7 ps at SS, hold +3.1 ps at FF in sign-off), but its drive buffers carried their nets' names, so sign-off's netlist readers, the parasitics group and `make clock-report` failed on it; `f8451f7` names them apart and no build has run since. On a copy with the two nets renamed the clock tree drew 0.696 mW idle and 2.660 mW at full load (targets 0.70 and 2.90 mW), so the idle target is met by 4 uW, and `fab_clk` spread 97.6 ps at SS against 35.3 ps in release 1.0.1. IR drop was not measured on the designed tree. In that build the tree stage's last round of moves after repair left 183 of 243 gates, groups and SRAM gates 8 ps or more off their target (worst -69.5 ps), since no delay buffers are added after repair, and at the tree stage 153 of the 1,763 `fab_clk` port registers lay more than 30 ps from that clock's mean (worst -55.3 ps, within 5% of its 2,500 ps period). The tree stage runs in two sessions because `repair_design` stopped on signal 11 in the session that built the tree; the cause in the tool was not traced. A variant with one delay buffer shared by the items early on one net left port registers up to 132.0 ps late and was not kept.
-- The static IR drop is 2.22% on VDD and 2.32% on VSS, leaving the chip 0.7 points of each rail's 3%. Its worst point lies in the row in the 2.7 um gap between the stacked gain banks, among 16 BUFx12 delay buffers of the pix_clk tree placed side by side; that row's rails are fed through via stacks every 5.4 um, so the earlier reading that the grid feeds it only at its ends was wrong. The drop was not analysed again with those buffers moved.
+- In release 1.0.1 the tree builder's delay chains, BUFx12 buffers ahead of the clock gates and the free branches, toggled in every cycle, and 14 tree buffers drove nothing but one of the tree builder's dummy loads; `make dead-tree` fails on release 1.0.1's final database for them. Release 1.1's designed tree has neither (run records, Designed clock tree).
+- The designed tree meets its idle power target by 4.4 uW (0.696 mW against 0.70 mW), so any change to the tree must be measured again. `fab_clk` spreads 97.6 ps at SS against 35.3 ps in release 1.0.1, since the AHB table gate sets its target; in the first build of the designed tree, whose tree stage these builds repeat but for two buffers' names, its 128 nested gates ended -19.3 to +58.4 ps from it. Its period is 2,500 ps, and hold met. In that build the last round of moves after repair left 183 of 243 gates, groups and SRAM gates 8 ps or more off their target (worst -69.5 ps), since no delay buffers are added after repair. The tree stage runs in two sessions because `repair_design` stopped on signal 11 in the session that built the tree; the cause in the tool was not traced. A variant with one delay buffer shared by the items early on one net left port registers up to 132.0 ps late and was not kept.
+- The static IR drop is 1.07% on VDD and 1.09% on VSS in release 1.1, at `u_stress.u_acc_bank0.u_macro`, whose power is the limits' estimate of 2 mW for each macro; in release 1.0.1 it was 2.24% and 2.35%, among 16 BUFx12 delay buffers of the tree builder in the gap between the stacked gain banks, which the designed tree no longer places.
+- The ECO's leakage recovery took cell leakage down 6.2% at TT (164.7 to 154.6 uW) in release 1.1, against 11.7% in release 1.0.1: with setup closed before the leakage passes they start at +2.9 ps, and the pass above 80 ps lowered the worst path by 0.11 ps, 3 fs below its floor, so it went back whole. None of its swapped cells lies on that path or loads one of its nets, and how it slowed the path was not traced.
 - The bench's pixel clock runs at 0.942 ns rather than 0.941 ns, since each half period of 0.4705 ns is rounded to the 1 ps precision (the power windows' cycle counts show it); power figures come from toggle counts over simulated time, so they read about 0.1% low, alike in every run.
 - Synthesis names the bits of the unpacked array `recent_events` in `bic_status` `recent_events[0][0]` to `[0][11]`, and sign-off's RTL comparison then fails. The ECO stage renames those eight registers after checking each one's source; another unpacked array register would need the same.
 - Synthesis maps for delay and is not stable against text changes: `932210e` and `973fb21` gave 1,640 more cells than closure run A's netlist (51,700 against 50,060).
@@ -93,7 +95,7 @@ From an empty build folder `make ci` took about 20 minutes on this machine with 
 `make stress-port` compares the stress FIFO's port stage with the FIFO as frozen, by proof and co-simulation, and `make status-clear` proves the ERROR clear's rule; both are among the own checks, and their broken copies among the bad inputs. `make check-lef` holds the LEF abstract to its pin sides and layers and to the L, `make port-timing` reads the port timing of both Liberty views against the budgets, and `make power-report` writes the power ratios' run record after `make power-ratios`.
 After `make signoff`, `make hand-off RUN_NAME=... RUN_COMMIT=...` writes the views again, runs those checks, commits the LEF and Liberty views into `views/`, and rewrites the integration notes' tables and the power ratios' run record from that run.
 `make signoff` rebuilds everything through the GDS and the hand-off views, then runs the whole sign-off beside the own checks, and fails at the end if any of them failed. With `RECORD=1` sign-off writes the run's figures into `runs/signoff.csv` (`--record`); without it, its `record` check compares them with the committed file.
-The whole sign-off took about 25 minutes on this machine in closure run D (its RTL comparison alone 25 minutes), and the own checks beside it about an hour; the flow from synthesis to the GDS took 2 hours 45 minutes with `THREADS=8` in that run, 87 minutes of it in detailed routing at 21.0 GB. Release 1.0.1's builds A and B, side by side on 15 cores, took 3 hours 37 minutes each through the views, 111 minutes of it in detailed routing, and the sign-off 30 minutes beside an hour of own checks.
+The whole sign-off took about 25 minutes on this machine in closure run D (its RTL comparison alone 25 minutes), and the own checks beside it about an hour; the flow from synthesis to the GDS took 2 hours 45 minutes with `THREADS=8` in that run, 87 minutes of it in detailed routing at 21.0 GB. Release 1.0.1's builds A and B, side by side on 15 cores, took 3 hours 37 minutes each through the views, 111 minutes of it in detailed routing, and the sign-off 30 minutes beside an hour of own checks. Release 1.1's builds A and B, side by side, took 2 hours 14 minutes each through the views, 76 minutes of it in detailed routing at up to 21.3 GB.
 
 Stages of the flow are separate make targets (`synth`, `floorplan`, `power`, `global`, `place`, `cts`, `groute`, `route`, `finish`, `eco`, `final`, `gds`, `views`), each saving a database under `build/flow/`; a stage is redone only when the content of its inputs changes.
 The `eco` stage first tries a routing repair in a session of its own, which is stopped after `ECO_ROUTE_MINUTES` (0 by default, which skips it, since on this block its detailed route had not finished after 65 minutes, run records, ECO stage); its flavor swaps and leakage recovery then run on the repaired database, or on the finish database if the repair was skipped, stopped or failed, and its `ECO` lines say which.
@@ -106,6 +108,22 @@ Do not edit a flow script while its stage runs: OpenROAD reads the script as it 
 |---|---|---|---|
 | 1.0 | `e398569` | closure run D: stages from an empty build folder at `5dd4681` under `make gds`, `make signoff RECORD=1` at `1552b09` | `SIGNOFF PASS` (30 groups with `--release`); a clean rebuild of `ec4961c` failed `rebuilt` and the clock report |
 | 1.0.1 | `47ca161` | builds A and B, each from an empty build folder at `6761f5e` under `make views`, `THREADS=8`; `make signoff RECORD=1` at `1bbb6fa` on build A | `SIGNOFF PASS` and `SIGNOFF TARGET PASS` at `1bbb6fa`; `SIGNOFF PASS` (30 groups with `--release`) at `47ca161` |
+| 1.1 | in sign-off | builds A and B, each from an empty build folder at `4db4e3f` under `make gds views`, the ECO onward again at `6dead39`, `THREADS=8`; `make signoff RECORD=1` at `e64b084` on build A | `SIGNOFF PASS` at `e64b084`, its target failed on one expected line (Status) |
+
+### 1.1
+
+Release 1.1 replaces the tree builder's balancing with a clock tree designed from the floorplan and the clock gates (specification, Clocking; run records, Designed clock tree and Release 1.1 builds):
+
+- The top-level gates sit on stand-ins while the tree builder builds the trunk, so that each gate's branch is a tree of its own, with no delay chain and no dummy load; each gate is then hung on the trunk or parent net whose arrival gives its registers the clock's target, and the ungated registers hang in groups one buffer ahead.
+- `make dead-tree` joins the own checks of `make signoff`: it fails on a tree cell without a flop, latch, macro or output port below it, and fails on release 1.0.1's final database.
+- The tree stage runs in two sessions (`flow/6_cts.tcl`, `flow/6_cts_repair.tcl`), and a gate at its top size that still misses the slew target gets a drive buffer named apart from its net.
+- The ECO steps a clock gate whose enable misses setup to a faster flavor, and its branch's last buffers a flavor slower.
+
+Against release 1.0.1, on build A's final database: clock tree 0.696 mW at idle (1.023 mW) and 2.660 mW at full load (3.190 mW), standard cells 17.909 mW at full load (18.410 mW), idle 10.0% (11.5%), partial load 47.7% (48.5%); 60,311 cells (61,194), 1,545 tree cells without a dummy load (1,448 and 511 dummy loads); pix_clk insertion 264.5 to 398.6 ps at SS (363.2 to 511.9 ps), spread 134.1, 94.7 and 73.1 ps at SS, TT and FF (148.7, 104.1, 85.3 ps); fab_clk spread 97.6, 74.0 and 64.4 ps (35.3, 30.0, 27.2 ps); setup +2.7 ps at SS (+7.0 ps), hold +3.0 ps at FF (+2.3 ps), port skew 37.0 ps (31.3 ps), clock-path slew 70.5 ps at SS (65.3 ps), IR 1.07% and 1.09% (2.24% and 2.35%), 31.47 mW in sign-off (32.00 mW).
+
+- `make signoff RECORD=1` at `e64b084`, which adds build A's views to `6dead39`, on build A: `SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record`, every own check passing, and `SIGNOFF TARGET FAIL: test-own-checks` on the clock report's expected line (Status). Every stage's stamp held, so no stage ran again.
+- Builds A and B gave equal files at every stage, 26 of 26 (the SPEF header's date and the GDS timestamps left out), after the first round at `4db4e3f` and after the last at `6dead39`.
+- Every target of the release is met; the idle clock-tree power by 4.4 uW (Known limitations).
 
 ### 1.0
 
@@ -133,4 +151,4 @@ Both builds gave byte-equal files at every stage, 46 of 46 (the SPEF header's da
 - Release 1.0 stays buildable from its commit, with the tree stage that does not repeat.
 
 `make views` writes every view into `build/flow/views/` (or from another build's final database with `FINAL=DIR`): GDS, LEF abstract, Liberty at SS and FF, the scan-inserted netlist, SPEF at SS and FF, and the SDC of each mode.
-The LEF abstract and the Liberty views committed in `views/` are build A's of release 1.0.1, and sign-off's `rebuilt` group found them equal to the rebuilt ones.
+The LEF abstract and the Liberty views committed in `views/` are build A's of release 1.1, and sign-off's `rebuilt` group found them equal to the rebuilt ones.

@@ -57,6 +57,9 @@ Sign-off ended ``SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, 
 The target ended ``SIGNOFF TARGET FAIL: test-own-checks``: ``TEST FAIL: clock_slew failed without the expected line``.
 That case weakens the buffer that drives the most flop clock pins, which in the designed tree is ``fab_clk``'s ``group_clock_buffer_18``, and the clock report failed on it (``CLOCK FAIL: slow corner, func mode, parasitics of final_slow.spef, fab_clk 25 tree pins over 90.0 ps, worst 350.3 ps at u_status.fab_position[1]_reg/CLK``), while the expected line named ``pix_clk``. ``5e086d3`` lets the line name either clock; every other check failed on its bad input.
 
+``make signoff`` at ``70e273c``, which adds the recorded ``runs/signoff.csv`` and these records, on the same build found every stage's stamp equal, and ended ``SIGNOFF PASS francolin_bic: 30 passed; not applicable: frozen, antenna, levels, faults`` (its ``record`` check 21 of 21) and ``SIGNOFF TARGET PASS``, with ``TEST: clock_slew caught the bad input``.
+``signoff run signoff/francolin_bic.toml --release`` at ``70e273c``, beside it on the same build: ``SIGNOFF PASS francolin_bic: 30 passed; not applicable: frozen, antenna, levels, faults``.
+
 =============================  =====================  =====================
 Figure (sign-off)              Release 1.0.1 build A  Release 1.1 build A
 =============================  =====================  =====================

@@ -6,8 +6,8 @@ It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 
 
 ![Routed layout of release 1.1, supply grid hidden](runs/release_1_1_route.png)
 
-**Status: release 1.1 (clock tree power) in sign-off. `make signoff RECORD=1` at `e64b084` ended `SIGNOFF PASS` with every own check passing (build A); its target failed on one check on a bad input.** Builds A and B ran every stage side by side from empty build folders at `4db4e3f` with `THREADS=8`, and the ECO stage onward again at `6dead39`, whose earlier stage inputs are the same; they gave equal files at every stage (run records, Release 1.1 builds). `e64b084` adds build A's views; `make signoff RECORD=1` there found every stage's stamp equal and ran no stage again.
-It ended `SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record`; every own check passed and the clock report passed at every corner and mode, but the target ended `SIGNOFF TARGET FAIL: test-own-checks`. The clock report's bad input weakens the buffer that drives the most flop clock pins, which in the designed tree is a `fab_clk` buffer, and the report failed on it (`CLOCK FAIL: slow corner, func mode, ... fab_clk 25 tree pins over 90.0 ps, worst 350.3 ps`), but the expected line named `pix_clk`; `5e086d3` lets it name either clock.
+**Status: release 1.1 (clock tree power), signed off at `70e273c`. `make signoff` there ended `SIGNOFF PASS` and `SIGNOFF TARGET PASS` with every own check passing (build A).** Builds A and B ran every stage side by side from empty build folders at `4db4e3f` with `THREADS=8`, and the ECO stage onward again at `6dead39`, whose earlier stage inputs are the same; they gave equal files at every stage (run records, Release 1.1 builds). `e64b084` adds build A's views; `make signoff RECORD=1` there and `make signoff` at `70e273c`, which adds the records, found every stage's stamp equal and ran no stage again.
+At `70e273c` sign-off ended `SIGNOFF PASS francolin_bic: 30 passed; not applicable: frozen, antenna, levels, faults` and the target `SIGNOFF TARGET PASS`: every own check passed, the clock report passed at every corner and mode, and every check failed on its bad input. `signoff run --release` there passed with all 30 groups, its `record` check 21 of 21 figures within 2% of `runs/signoff.csv`. At `e64b084` the target had failed on one expected line: the clock report's bad input weakens the buffer that drives the most flop clock pins, which in the designed tree is a `fab_clk` buffer, and the report failed on it (`CLOCK FAIL: slow corner, func mode, ... fab_clk 25 tree pins over 90.0 ps, worst 350.3 ps`) while the line named `pix_clk`; `5e086d3` lets it name either clock.
 Setup has +2.7 ps at SS, hold +3.0 ps at FF, port skew 37.0 ps at SS; no pin is over the slew limit, no clock-tree pin is over 70.5 ps at SS, the static IR drop is 1.07% on VDD and 1.09% on VSS, and the router left no marker.
 The designed clock tree draws 0.696 mW at idle and 2.660 mW at full load (targets 0.70 and 2.90 mW; release 1.0.1: 1.023 and 3.190 mW), standard cells 17.909 mW at full load (at most 18.35 mW); partial load draws 47.7% of full-load power and idle 10.0% of its standard-cell power (`make power-ratios`). `make dead-tree` finds no tree cell without a sink, and the pending list is empty.
 Release 1.0.1 (`47ca161`) stays signed off and buildable from its commit. Flat timing across a hierarchy does not apply: the block is hardened flat, with no partition inside it.
@@ -108,7 +108,7 @@ Do not edit a flow script while its stage runs: OpenROAD reads the script as it 
 |---|---|---|---|
 | 1.0 | `e398569` | closure run D: stages from an empty build folder at `5dd4681` under `make gds`, `make signoff RECORD=1` at `1552b09` | `SIGNOFF PASS` (30 groups with `--release`); a clean rebuild of `ec4961c` failed `rebuilt` and the clock report |
 | 1.0.1 | `47ca161` | builds A and B, each from an empty build folder at `6761f5e` under `make views`, `THREADS=8`; `make signoff RECORD=1` at `1bbb6fa` on build A | `SIGNOFF PASS` and `SIGNOFF TARGET PASS` at `1bbb6fa`; `SIGNOFF PASS` (30 groups with `--release`) at `47ca161` |
-| 1.1 | in sign-off | builds A and B, each from an empty build folder at `4db4e3f` under `make gds views`, the ECO onward again at `6dead39`, `THREADS=8`; `make signoff RECORD=1` at `e64b084` on build A | `SIGNOFF PASS` at `e64b084`, its target failed on one expected line (Status) |
+| 1.1 | `70e273c` | builds A and B, each from an empty build folder at `4db4e3f` under `make gds views`, the ECO onward again at `6dead39`, `THREADS=8`; `make signoff RECORD=1` at `e64b084` and `make signoff` at `70e273c` on build A | `SIGNOFF PASS` and `SIGNOFF TARGET PASS` at `70e273c`, `SIGNOFF PASS` (30 groups with `--release`) there; at `e64b084` the target failed on one expected line (Status) |
 
 ### 1.1
 
@@ -122,6 +122,7 @@ Release 1.1 replaces the tree builder's balancing with a clock tree designed fro
 Against release 1.0.1, on build A's final database: clock tree 0.696 mW at idle (1.023 mW) and 2.660 mW at full load (3.190 mW), standard cells 17.909 mW at full load (18.410 mW), idle 10.0% (11.5%), partial load 47.7% (48.5%); 60,311 cells (61,194), 1,545 tree cells without a dummy load (1,448 and 511 dummy loads); pix_clk insertion 264.5 to 398.6 ps at SS (363.2 to 511.9 ps), spread 134.1, 94.7 and 73.1 ps at SS, TT and FF (148.7, 104.1, 85.3 ps); fab_clk spread 97.6, 74.0 and 64.4 ps (35.3, 30.0, 27.2 ps); setup +2.7 ps at SS (+7.0 ps), hold +3.0 ps at FF (+2.3 ps), port skew 37.0 ps (31.3 ps), clock-path slew 70.5 ps at SS (65.3 ps), IR 1.07% and 1.09% (2.24% and 2.35%), 31.47 mW in sign-off (32.00 mW).
 
 - `make signoff RECORD=1` at `e64b084`, which adds build A's views to `6dead39`, on build A: `SIGNOFF PASS francolin_bic: 29 passed; not applicable: frozen, antenna, levels, faults, record`, every own check passing, and `SIGNOFF TARGET FAIL: test-own-checks` on the clock report's expected line (Status). Every stage's stamp held, so no stage ran again.
+- `make signoff` at `70e273c`, which adds the recorded `runs/signoff.csv` and the records, on the same build: `SIGNOFF PASS francolin_bic: 30 passed; not applicable: frozen, antenna, levels, faults` and `SIGNOFF TARGET PASS`; `signoff run signoff/francolin_bic.toml --release` there: `SIGNOFF PASS francolin_bic: 30 passed; not applicable: frozen, antenna, levels, faults`, its `record` check 21 of 21.
 - Builds A and B gave equal files at every stage, 26 of 26 (the SPEF header's date and the GDS timestamps left out), after the first round at `4db4e3f` and after the last at `6dead39`.
 - Every target of the release is met; the idle clock-tree power by 4.4 uW (Known limitations).
 

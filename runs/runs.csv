@@ -65,3 +65,5 @@ release_1_1_a_finish,2026-12-27,4db4e3f,finish,60311,7996.2,-2.1,-2.3,3.0,,0,rou
 release_1_1_a_eco_1,2026-12-27,4db4e3f,eco,60311,7996.2,-1.7,-1.7,3.0,,,gain_data[63] into the gate _92508_ -1.8 ps in signoff run --only timing
 release_1_1_a_eco_2,2026-12-27,4fc2b54,eco,60311,7996.2,2.7,0.0,3.0,,,gate _92508_ on LVT (0a78eb8); port skew 47.6 ps at SS in sign-off against 47.05 ps; leakage -6.2%
 release_1_1_a_eco_3,2026-12-27,6dead39,eco,60311,7996.2,2.7,0.0,3.0,,,gate _92508_ on LVT and its six last buffers a flavor slower; build B equal
+release_1_1_a_signoff_record,2026-12-27,e64b084,sign-off,60311,7996.2,2.7,0.0,3.0,,0,SIGNOFF PASS (29 groups) with --record; SIGNOFF TARGET FAIL on the clock report's expected line (pix_clk named; fab_clk buffer weakened)
+release_1_1_a_signoff,2026-12-27,70e273c,sign-off,60311,7996.2,2.7,0.0,3.0,,0,SIGNOFF PASS (30 groups) and SIGNOFF TARGET PASS; signoff run --release PASS; clock tree 0.696 mW idle 2.660 mW full at TT

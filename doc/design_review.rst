@@ -338,3 +338,75 @@ With ``--broken refusal``, the copy of ``bic_ahb`` is that of ``3a86bc6``, and w
      - ``make bench``
 
 The change adds 12 flops on the free ``pix_clk``. The README's share of flops behind clock gates (6,497 of 6,808) was measured before it, and by count the share would be 6,497 of 6,820 (95.3%), which was not measured on a netlist.
+
+Peak code ECO
+-------------
+
+Release 1.2's change (specification, Output code and Registers and commit; :doc:`eco_peak`) was reviewed before its RTL patch was final, by a reviewer who had no part in it and got only the specification, the interface and the ECO's plan.
+The reviewer worked resets of each domain alone and together, commits racing PEAK writes, refused writes, writes in the first cycle after each reset, frame boundaries at full rate, passed-unchanged pixels, reads, and the ECO plan's steps.
+Those cases showed no fault beyond the rows below, among them the plan's two copies in the pipeline (the earliest PEAK write lands 10.9 ns after the take, 1.5 ns after the taking pixel leaves P10) and the 13-cycle latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - PEAK is written and COMMIT follows with ENABLE 1; before the bit-63 gain beat arrives, ``fab_rst_n`` is held low. The reset sets PEAK to 1023, the pixel domain still completes the received commit, and the pipeline's copy at P2 takes the reset value, or a mix of old and reset bits where the reset edge meets the P2 edge, against "no shadow changes under the copy".
+     - high
+     - The COMMIT write takes ``peak_commit``, which no reset changes and no write can change until the commit is taken, and the pipeline copies it. The specification (Clocks and resets, Commit) and the interface state the outcome.
+     - bench run ``peak`` (fabric reset with a commit received); sign-off's crossing check (``peak_commit`` to ``peak_taken`` qualified)
+   * - P2
+     - The plan says the fabric reset resets the status mirrors; if PIX_RESET and BUSY restarted from a reset value, a write in the first cycle after the reset would be judged against it.
+     - medium
+     - No change to the design: the synchronizers of PIX_RESET and BUSY are not reset by the fabric reset (release 1.1 already). The specification now says so.
+     - bench runs ``resets`` and ``peak`` (a write in the first cycle after each reset)
+   * - P3
+     - Nets matched by random simulation alone: a rare decode (a PEAK write) looks constant, so a tie net could stand in for it and the closing simulation would pass.
+     - medium
+     - Nearly constant signatures are never matched; the extractor adds counterexamples from fresh patterns and proves the whole patched database against the patched netlist with ABC ``&cec`` before it writes the patch (it did find two gate enables that no pattern exercised). Sign-off's equivalence check proves the final netlist.
+     - ``flow/eco_patch.py`` proof; sign-off ``equiv`` and ``rtl``
+   * - P4
+     - The output ports ``hrdata[15:14]`` stay tied to 0 if only registers and enables are compared.
+     - medium
+     - Output ports are points of the comparison; the patch reconnects their port buffers to the new registers and removes the two tie cells.
+     - ``flow/eco_patch.py`` report; bench run ``peak`` (PEAK read back)
+   * - P5
+     - ``scan_en`` and ``test_mode`` given random values would make every register differ.
+     - low
+     - Both are held at 0 in both netlists.
+     - ``flow/eco_patch.py``
+   * - P6
+     - ``peak`` has a new enable that no gate has; hung on the table gate without a hold multiplexer it would load on every table write.
+     - medium
+     - A register whose gate is new gets a copy of that gate (``peak``, ``peak_commit`` and ``peak_active``), hung beside a start gate of the same branch with its buffer levels, in place of a hold multiplexer, which cost 180 cells and clocked the registers early.
+     - ``flow/eco_patch.py`` proof; sign-off ``equiv``
+   * - P7
+     - New sinks change release 1.1's clock tree, and the repair step does not time old paths again.
+     - medium
+     - The swap step times the whole block on its extracted wires; the clock report checks every tree pin at every corner and mode on the ECO's database; hold buffers go on new nets.
+     - ``make clock-report`` on the ECO's database; sign-off timing
+   * - P8
+     - A new flop stitched next to its nearest flop can cross branches in shift.
+     - low
+     - Each new flop goes ahead of the nearest register on its own clock leaf, else under its gate, else beside its gate.
+     - ``scripts/scan_shift.sh`` on the ECO's database; sign-off timing in mode shift
+   * - P9
+     - "The P10 gate" is ambiguous; the gate of P10's own registers closes when P9 is empty.
+     - low
+     - The plan names the gate by its enable (P10 valid); ``peak_active`` now has a copy of its own gate.
+     - bench run ``peak`` (frame boundary)
+   * - P10
+     - No outcome given for a PEAK write in COMMIT's data phase.
+     - low
+     - Refused, since COMMIT_PENDING reads 1 from that cycle (release 1.1's rule); a row in the interface.
+     - bench run ``peak``
+   * - P11
+     - ``fab_rst_n`` straight into the table gate's enable can cut a short clock pulse into the tables, which no reset restores.
+     - low
+     - The gate takes the commit unit's register of the reset (``fab_in_reset``), as the upsampling gate takes a register of the pixel reset.
+     - sign-off ``crossing`` (reset scheme); bench run ``peak``

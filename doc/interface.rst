@@ -120,6 +120,7 @@ Address    Name              Access  Reset       Fields
 0x010      STATUS            R       see below   0 COMMIT_PENDING, 1 ACTIVE_VALID, 2 PIX_RESET, 3 BUSY
 0x014      ERROR             R/W1C   0           0 GAIN_UNDERRUN, 1 STRESS_OVERFLOW, 2 GAIN_FRAME, 3 GEOMETRY
 0x018      POSITION          R       0           31:16 frame count, 10:0 line count
+0x01C      PEAK              RW      0x3FFFFFFF  29:20 red, 19:10 green, 9:0 blue peak code (release 1.2)
 0x200      PWL_R[0..32]      RW      none        13:0 knot ``K_R[k]`` at 0x200 + 4k
 0x300      PWL_G[0..32]      RW      none        13:0 knot ``K_G[k]`` at 0x300 + 4k
 0x400      PWL_B[0..32]      RW      none        13:0 knot ``K_B[k]`` at 0x400 + 4k
@@ -127,6 +128,9 @@ Address    Name              Access  Reset       Fields
 =========  ================  ======  ==========  ========================================================
 
 STATUS after both resets reads COMMIT_PENDING 0, ACTIVE_VALID 0, PIX_RESET 0 and BUSY 0.
+PEAK is a shadow register like CTRL, and a commit copies it into the pixel domain with the others.
+Its reset value comes from the fabric-domain reset alone; the pixel-domain reset leaves it unchanged.
+In release 1.1 a transfer to 0x01C gets an ERROR response, as any unmapped address does.
 ACTIVE_VALID and PIX_RESET are mirrors of pixel-domain state, so they follow it within 5 ``fab_clk`` cycles.
 
 Where requests meet
@@ -153,6 +157,16 @@ Gain beat with the row limit reached              ``gain_ready`` low; the beat w
 Gain beat in the first cycle after pixel reset    not accepted: ``gain_ready`` is low until a commit request arrives
 Gain beat in the cycle pix_rst_n first falls      not accepted, although ``gain_ready`` can be high; the controller sends the gain frame again from bit 63
 Pixel in the first cycle after pixel reset        taken, passed unchanged (no frame has started)
+PEAK write while COMMIT_PENDING, PIX_RESET, BUSY  ERROR, PEAK unchanged (a shadow write)
+PEAK write in COMMIT's data phase                 ERROR: COMMIT_PENDING reads 1 from that cycle on
+PEAK write after COMMIT, before the frame takes   refused while COMMIT_PENDING; the commit carries the PEAK written before it
+PEAK write once COMMIT_PENDING has fallen         taken; the pipeline keeps the committed copy until the next commit
+Fabric-domain reset                               PEAK reads 0x3FFFFFFF from the first transfer after it; the pipeline keeps its copy
+Fabric-domain reset with a commit received        the commit completes with the PEAK written before COMMIT
+Pixel-domain reset                                PEAK unchanged; pixels pass unchanged until the next commit completes
+PEAK write in the first cycle after fab reset     taken unless BUSY or PIX_RESET is 1
+Commit taken at a start-of-frame pixel            that pixel and every later one use the new PEAK; earlier pixels the old one
+Pixel passed unchanged                            ``pix_out_data`` equals ``pix_in_data``, whatever PEAK holds
 AHB transfer in the first cycle after fab reset   taken
 Read right after a write to the same address      returns the written value
 Stress beats with fewer than two places free      the block is dropped, STRESS_OVERFLOW is set

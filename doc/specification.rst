@@ -48,10 +48,14 @@ The output code is
 
 .. code-block:: text
 
-   out_c = min(1023, (code_c * G_c + 256) >> 9)
+   out_c = min(PEAK_c, 1023, (code_c * G_c + 256) >> 9)
 
-where ``G_c`` is the pixel's U1.9 gain (0 to 1023) for that channel.
-A pixel that is *passed unchanged* has ``out_c = code_c``, which is the result for ``G_c = 512``.
+where ``G_c`` is the pixel's U1.9 gain (0 to 1023) for that channel and ``PEAK_c`` is that channel's field in the frame's copy of PEAK.
+A fabric-domain reset sets every field of PEAK to 1023, so until software writes PEAK the limit is the saturation alone.
+A pixel that is *passed unchanged* has ``out_c = code_c``, which is the result for ``G_c = 512``, whatever PEAK holds.
+
+PEAK comes with release 1.2.
+Release 1.1 has no register at 0x01C, and its output codes are those of PEAK at 1023 in every field.
 
 A pixel is passed unchanged when any of the following holds:
 
@@ -131,7 +135,7 @@ P6      gain products                                     leading one, normalize
 P7      per-channel sums of nine products                 reciprocal table and interpolation
 P8-P9   normalize multiplies, round and saturate
 P10     code times gain
-P11     round, saturate, select passed-unchanged code
+P11     round, saturate, limit to PEAK, unchanged code
 P12     output port registers
 ======  ================================================  ==========================================  ======================================
 
@@ -257,9 +261,10 @@ The first start-of-frame pixel after a pixel-domain reset is never an error, and
 Registers and commit
 --------------------
 
-Software writes CTRL, FRAME_WIDTH, FRAME_HEIGHT, the three PWL tables and the range table in the fabric domain.
+Software writes CTRL, FRAME_WIDTH, FRAME_HEIGHT, PEAK, the three PWL tables and the range table in the fabric domain.
 These are shadow copies.
-They are not reset by either reset, so software writes every one of them before the first commit.
+A fabric-domain reset sets PEAK to 1023 in every field, and a pixel-domain reset leaves it as it is.
+No other shadow is reset by either reset, so software writes every other one of them before the first commit.
 
 Commit
 ~~~~~~
@@ -275,6 +280,10 @@ With ENABLE 1, the taking start-of-frame pixel is the first one on the input at 
 COMMIT_PENDING falls within 5 ``fab_clk`` cycles after both copies are taken, and STATUS.ACTIVE_VALID is then 1.
 
 The pipeline's copy moves with the start-of-frame pixel: each table and control bit switches at the stage that reads it, so no pixel mixes two frames' settings.
+PEAK is read at P11.
+The COMMIT write takes a copy of PEAK in the fabric domain, which no reset changes, and the pipeline takes that copy when the start-of-frame pixel that takes the commit is in P2, as it takes the range table; the pixel and every later one use it from P11 on.
+The fabric-domain copy keeps a commit received before a fabric-domain reset to the PEAK written before COMMIT, although the reset sets PEAK itself.
+The pipeline's copy is taken early because a PEAK write can be accepted again once COMMIT_PENDING falls, which can happen before that pixel reaches P11.
 
 From the moment a commit request reaches the pixel domain, ingest accepts beats (gain_ready high) even where it had been closed after a reset, and discards them up to the first beat with bit 63 set, unless it is already counting a gain frame.
 
@@ -369,8 +378,10 @@ The testbench run ``gain_reset`` offers a start beat and a mid-row beat with ``g
 
 **Fabric-domain reset.**
 ``fab_rst_n`` must stay low for at least 4 ``fab_clk`` cycles, with ``pix_clk`` running.
-It resets the AHB slave, the fabric halves of the handshakes, COMMIT_PENDING and the status mirrors.
-It does not reset the shadows.
+It resets the AHB slave, the fabric halves of the handshakes, COMMIT_PENDING and the mirrors of ACTIVE_VALID and of the error flags, and it sets every field of PEAK to 1023.
+The synchronizers of PIX_RESET and BUSY keep running through it, so that a transfer in the first cycle after it already sees the pixel side.
+It does not reset the other shadows, or the copy of PEAK that the last COMMIT write took.
+A commit received before the reset therefore completes with the PEAK written before COMMIT, and the pipeline keeps using its copy of PEAK until the next commit.
 A commit that the pixel domain has already received is completed there, and STATUS.BUSY stays 1 until it is, so that no shadow changes under the copy.
 The pixel domain keeps running on its active copy.
 
@@ -537,7 +548,8 @@ The second pass's netlist had 11 cells (9) from ``stress_ready`` into the stress
 The AHB inputs have 1,250 ps of their 2.5 ns cycle.
 
 Every output comes straight from a register: each output bit is a flop's output through the inverter behind its inverted output (the flops are DFFHQN) and at most one buffer.
-The exceptions are constant bits, tied in the netlist: ``stress_data`` bits 46:44, which are 0 in both beats, ``hrdata`` bits 15:14, which no register has, and ``scan_out`` until the scan chains are stitched.
+The exceptions are constant bits, tied in the netlist: ``stress_data`` bits 46:44, which are 0 in both beats, and ``scan_out`` until the scan chains are stitched.
+In release 1.1 ``hrdata`` bits 15:14 are tied to 0 too, since no register of that release has them; release 1.2's PEAK reads there.
 
 RTL freeze
 ----------
@@ -568,3 +580,6 @@ Its clear then ended on PIX_RESET without the acknowledge, which came back after
 The refusal alone left one case, which the proof through ``bic_ahb`` found: a write whose address phase is taken in the last ``fab_clk`` cycle before PIX_RESET rises meets PIX_RESET in its data phase and starts the same clear.
 ``bic_ahb`` therefore also sends no clear request while PIX_RESET reads 1.
 The pixel-domain reset clears every flag, so neither change loses a clear.
+
+Release 1.2 adds PEAK and the output-code limit as a functional ECO on release 1.1's routed database (:doc:`eco_peak`).
+Its RTL change is kept as a patch in ``eco/``, so ``rtl/`` stays as release 1.1 has it and ``make`` still builds release 1.1.

@@ -1,0 +1,67 @@
+Peak code ECO
+=============
+
+Release 1.2 limits each compensated output code to a programmable peak per channel, set in the register PEAK (specification, Output code; interface, Registers).
+On this panel the top codes, once a gain above one lifts them, would drive aged subpixels past their rated current.
+The change is made as a functional ECO on release 1.1's routed database, so release 1.1's RTL, testbench and scripts stay as they are and ``make`` still rebuilds release 1.1's database.
+
+What changes
+------------
+
+PEAK (0x01C) is a shadow register with three 10-bit fields: 29:20 red, 19:10 green and 9:0 blue.
+A fabric-domain reset sets every field to 1023, so software written for release 1.1 gets release 1.1's output codes, and a pixel-domain reset leaves PEAK as it is.
+Writes are refused as for every other shadow (COMMIT_PENDING, PIX_RESET or BUSY), and a commit copies PEAK into the pixel domain with the other shadows.
+A compensated pixel's code becomes ``min(PEAK_c, (code_c * G_c + 256) >> 9)``, saturated at 1023 as before, and a pixel passed unchanged keeps ``code_c``.
+Latency stays 13 cycles, and every other behaviour at the ports is release 1.1's.
+
+The RTL change
+--------------
+
+The RTL change lives in ``eco/`` as patches, which ``make`` applies to a copy of ``rtl/``, ``model/`` and ``tb/`` in ``build/eco/src/``.
+
+================  ==============================================================================================
+Module            Change
+================  ==============================================================================================
+``bic_ahb``       decode of 0x01C, PEAK among the mapped and shadow addresses, ``dp_peak`` in the data phase,
+                  the register ``peak`` and the COMMIT write's copy ``peak_commit`` behind the table gate,
+                  which also opens on a registered copy of the fabric reset (``reset_seen``) and on a
+                  COMMIT write, and PEAK's read data beside the other registers' read data ``read_base``
+``bic_upsample``  ``peak_taken``, loaded from ``peak_commit`` with the range table by the start-of-frame pixel
+                  that takes the commit in P2, and the take bit carried from P3 to P9 (``stage_take``)
+``bic_apply``     ``p10_take``, ``p10_comp``, ``p11_comp``, the active copy ``peak_active``, loaded when the
+                  taking pixel moves from P10 to P11, and the limit between the saturated code ``p11_data``
+                  and the output register
+``francolin_bic`` the shadow's bus ``fab_peak`` from the AHB slave to the pipeline
+================  ==============================================================================================
+
+PEAK has three copies besides the register.
+A fabric-domain reset sets PEAK, while a commit that the pixel domain received before the reset must still complete with the PEAK written before COMMIT, so the COMMIT write takes ``peak_commit``, which no reset changes and no write can change until the commit is taken, since COMMIT is refused while COMMIT_PENDING or BUSY is 1.
+The pipeline holds the other two.
+A PEAK write can land in the shadow about 10.9 ns after the commit is taken (the acknowledge's synchronizer, then one ``fab_clk`` cycle each for COMMIT_PENDING to fall, the address phase and the data phase), only 1.5 ns after the taking pixel leaves P10, so a copy taken there would rest on the ratio of the clocks.
+``peak_taken`` is therefore taken in P2 with the range table, as the crossing rules of the other tables have it, and ``peak_active`` switches to it when the pixel that took the commit moves from P10 to P11.
+The crossing from ``peak_commit`` to ``peak_taken`` is a qualified one, like the range table's: the load follows from the commit request's synchronizer.
+
+The table gate's reset term comes from ``reset_seen``, a register of the fabric reset, as the upsampling gate's comes from a register of the pixel reset.
+The reset is asserted asynchronously, and straight into a gate's enable it could cut a short pulse into the clock of the tables, which no reset restores.
+PEAK then takes 1023 at the second and later reset edges and in the first cycle after the reset, which a write cannot meet, since its data phase comes a cycle later.
+
+Two nets are kept through synthesis (``keep``): the saturated code ``p11_data`` and ``read_base``, the read data of every register but PEAK.
+Each computes the function of a net in release 1.1's database (the D input of ``pix_out_data`` and of ``hrdata``), so the ECO finds them there and builds only the limit and the PEAK read term on top.
+
+The registers whose next state changes are the output code ``pix_out_data``, the read data ``hrdata`` (bits 29:0; bits 15:14 are new registers, since release 1.1 ties them to 0), the AHB response (``resp_state``, ``hreadyout``, ``hresp``), the data phase's ``dp_write``, and the enables of three clock gates: the data phase's, the read data's and the table gate.
+New registers: ``peak`` (30), ``peak_commit`` (30), ``reset_seen``, ``dp_peak``, ``peak_taken`` (30), ``stage_take`` (7), ``p10_take``, ``p10_comp``, ``p11_comp``, ``peak_active`` (30) and ``hrdata[15:14]``, whose output ports release 1.1 ties to 0.
+
+The ECO stage
+-------------
+
+Each step is a make target that saves its database in ``build/eco/flow/``:
+
+1. Synthesis of the patched RTL with the project's synthesis script, which gives the patched netlist (``files.synth`` of the ECO's sign-off configuration).
+2. Patch extraction (``flow/eco_patch.py``): a random simulation of release 1.1's final netlist and the patched netlist, with each register, input port and macro output given the same random values in both and ``scan_en`` and ``test_mode`` held at 0, finds the registers, clock-gate enables and output ports whose function changed. For each, it copies the fan-in cone from the patched netlist into the database, reusing every net of the database that already computes a needed function, and checks by simulation that every register, gate enable and output of the result matches the patched netlist. Signatures that are nearly constant are never matched, since a rare decode looks like a constant under random inputs. The simulation proposes; the proof is sign-off's equivalence check of the final netlist against the patched netlist.
+3. Apply and place: the new cells go in with every start cell locked. Fill cells are taken out only under new cells, each new cell starts at the centre of the cells it connects to and is legalized alone, and fill goes back into the gaps left.
+4. Clocks: a new register is clocked from a gate of release 1.1 whose registers it joins in the patched netlist, or whose enable equals its own. A register whose enable no gate has is clocked from the gate whose enable its own implies, with a hold multiplexer in front of D: ``peak_active`` (P10 valid and take) from the P11 stage's gate, whose enable is P10 valid, and ``peak`` and ``peak_commit`` from the table gate. Each new register joins the leaf net of its gate's branch nearest its logic, so it arrives with the branch's registers, and is placed between its logic and that leaf's registers. The new flops are scan flops, each put on its chain ahead of the nearest register on the same leaf net, so that a shift path stays inside one branch.
+5. Routing of the nets whose pins changed alone: their old wires are removed and every other net keeps its wires.
+6. Extraction at both corners, timing of the whole block (every path whose clock leaf gained a register included), and flavor swaps on failing paths. New cells are sized, and hold buffers put on new nets, before routing, on release 1.1's extracted wires. The clock report then checks every tree pin at every corner and mode, since the leaf nets carry new loads.
+7. Final database, GDS and the hand-off views in ``views/peak/``.
+
+The ECO's sign-off configuration, ``signoff/francolin_bic_peak.toml``, takes the same limits, the patched design and netlist, and a ``[frozen]`` table whose start is release 1.1's final database, keeping pins, pin order, outline and placement.

@@ -336,9 +336,12 @@ CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast typical,clock
 
 clock-report: $(CLOCK_RUNS)
 
-$(CLOCK_RUNS): clock-report-%: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
-	CHECK_DB=$(BUILD)/final.odb CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-	  CHECK_SPEF=$(BUILD)/final_$(subst typical,slow,$(word 2,$(subst -, ,$*))).spef $(OPENROAD_RUN) scripts/clock_report.tcl
+# CLOCK_DIR names another build's folder, whose final database make then reads as it stands
+CLOCK_DIR ?= $(BUILD)
+
+$(CLOCK_RUNS): clock-report-%: $(CLOCK_DIR)/final.odb $(CLOCK_DIR)/final_slow.spef $(CLOCK_DIR)/final_fast.spef
+	CHECK_DB=$(CLOCK_DIR)/final.odb CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_SPEF=$(CLOCK_DIR)/final_$(subst typical,slow,$(word 2,$(subst -, ,$*))).spef $(OPENROAD_RUN) scripts/clock_report.tcl
 
 # Write the tables of the integration notes from the last make signoff, its clock report and the committed views
 CLOCK_LOG ?= build/signoff-logs/clock-report.log
@@ -410,3 +413,121 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v views
 PICTURE ?= build/layout.png
 picture:
 	CHECK_DB=$(CHECK_DB) PICTURE=$(PICTURE) $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
+
+# Peak code ECO on release 1.1's final database. The patches in eco/ are applied to a copy of the
+# sources in build/eco/src, and every ECO step saves its database in build/eco/flow.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_BUILD := $(ECO_DIR)/flow
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RUN = DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_BUILD) ECO_START_DIR=$(BUILD) ECO_PATCH=$(ECO_BUILD)/peak_patch.tcl
+ECO_LIBERTY = $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+BASE_SOURCES := $(RTL_FILES) model/bic_model.sv tb/francolin_bic_tb.sv
+
+.PHONY: peak-src peak-synth peak-patch peak-apply peak-route peak-swap peak-final peak-gds peak-views peak
+
+peak-src: $(ECO_DESIGN)
+peak-synth: $(ECO_BUILD)/1_synth.v
+peak-patch: $(ECO_BUILD)/peak_patch.tcl
+peak-apply: $(ECO_BUILD)/peak_1_apply.odb
+peak-route: $(ECO_BUILD)/peak_2_route.odb
+peak-swap: $(ECO_BUILD)/peak_3_swap.odb
+peak-final: $(ECO_BUILD)/final.odb
+peak-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_STAMPS)/src.hash: $(ECO_PATCHES) $(BASE_SOURCES) design.json FORCE
+	$(call content_stamp,patch --version | head -1)
+
+# Copy the sources, apply the patches and point the design's files at the copy, with the new bench run
+$(ECO_DESIGN): $(ECO_STAMPS)/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch_file || exit 1; done
+	jq --arg src $(ECO_SRC)/ '.files |= map($$src + .) | .bench.files |= map($$src + .) | .model = $$src + .model | .bench.plusargs += ["+test=peak"]' \
+	  design.json > $@.part
+	mv $@.part $@
+
+$(ECO_STAMPS)/synth.hash: $(ECO_DESIGN) flow/1_synth.tcl flow/abc_delay.script $(COMMON) FORCE
+	$(call content_stamp,$(YOSYS) -V; cat $(ECO_SRC)/rtl/*.sv)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.hash
+	DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_BUILD) $(YOSYS) -c flow/1_synth.tcl > $(ECO_BUILD)/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/1_synth.log; exit 1; }
+	@grep -h 'cells$$' $(ECO_BUILD)/1_synth_stat.txt | tail -1
+
+$(ECO_STAMPS)/patch.hash: $(BUILD)/final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py FORCE
+	$(call content_stamp,python3 --version)
+
+$(ECO_BUILD)/peak_patch.tcl: $(ECO_STAMPS)/patch.hash
+	python3 flow/eco_patch.py --start $(BUILD)/final.v --patched $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
+	  --out $@ --report $(ECO_BUILD)/peak_patch.rpt > $(ECO_BUILD)/peak_patch.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_patch.log; exit 1; }
+	@tail -5 $(ECO_BUILD)/peak_patch.log
+
+$(ECO_STAMPS)/apply.hash: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(ECO_BUILD)/peak_patch.tcl \
+  flow/peak_1_apply.tcl flow/scan.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(ECO_BUILD)/peak_1_apply.odb: $(ECO_STAMPS)/apply.hash
+	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_1_apply.tcl > $(ECO_BUILD)/peak_1_apply.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_1_apply.log; exit 1; }
+	@grep -h '^PEAK' $(ECO_BUILD)/peak_1_apply.log
+
+$(ECO_STAMPS)/route.hash: $(ECO_BUILD)/peak_1_apply.odb flow/peak_2_route.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version; cat $(ECO_BUILD)/peak_1_nets.txt)
+
+$(ECO_BUILD)/peak_2_route.odb: $(ECO_STAMPS)/route.hash
+	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_2_route.tcl > $(ECO_BUILD)/peak_2_route.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_route.log; exit 1; }
+	@grep -h '^PEAK' $(ECO_BUILD)/peak_2_route.log
+
+$(ECO_STAMPS)/swap.hash: $(ECO_BUILD)/peak_2_route.odb flow/peak_3_swap.tcl flow/clock_align.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(ECO_BUILD)/peak_3_swap.odb: $(ECO_STAMPS)/swap.hash
+	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_3_swap.tcl > $(ECO_BUILD)/peak_3_swap.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_3_swap.log; exit 1; }
+	@grep -h '^PEAK' $(ECO_BUILD)/peak_3_swap.log
+
+$(ECO_STAMPS)/final.hash: $(ECO_BUILD)/peak_3_swap.odb flow/8_finish.tcl flow/8_timing.tcl $(LATE) $(SDC) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final_slow.spef $(ECO_BUILD)/final_fast.spef &: $(ECO_STAMPS)/final.hash
+	$(ECO_RUN) FINISH_SOURCE=peak_3_swap FINISH_TARGET=final $(OPENROAD_RUN) flow/8_finish.tcl > $(ECO_BUILD)/final.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/final.log; exit 1; }
+	$(ECO_RUN) FINISH_TARGET=final REPORT_CORNER=slow $(OPENROAD_RUN) flow/8_timing.tcl > $(ECO_BUILD)/final_timing_slow.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/final_timing_slow.log; exit 1; }
+	$(ECO_RUN) FINISH_TARGET=final REPORT_CORNER=fast $(OPENROAD_RUN) flow/8_timing.tcl > $(ECO_BUILD)/final_timing_fast.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/final_timing_fast.log; exit 1; }
+	@grep -h '^FINISH' $(ECO_BUILD)/final.log $(ECO_BUILD)/final_timing_slow.log $(ECO_BUILD)/final_timing_fast.log
+
+$(ECO_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(ECO_BUILD)
+
+$(ECO_STAMPS)/gds.hash: $(ECO_BUILD)/final.def $(ECO_BUILD)/klayout.lyt FORCE
+	$(call content_stamp,$(KLAYOUT) -v)
+
+$(ECO_BUILD)/final.gds: $(ECO_STAMPS)/gds.hash
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(ECO_BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/final_gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/final_gds.log; exit 1; }
+	@grep -h 'ERROR\|WARN' $(ECO_BUILD)/final_gds.log || true
+
+# The ECO's hand-off views come from its final database, written by the rules above into a folder of their own
+ECO_HAND_OFF := $(ECO_DIR)/hand-off
+ECO_VIEWS := $(ECO_HAND_OFF)/views
+
+peak-views: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb
+	$(MAKE) views BUILD=$(ECO_HAND_OFF) FINAL=$(ECO_BUILD) DESIGN=$(ECO_DESIGN)
+
+peak: peak-gds peak-views
+
+# Commit the ECO's abstract and Liberty views, which its sign-off compares with the rebuilt ones
+.PHONY: peak-commit-views
+peak-commit-views: peak-views
+	@mkdir -p views/peak
+	cp $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP)_slow.lib $(ECO_VIEWS)/$(TOP)_fast.lib views/peak/
+	@git status --short views/peak

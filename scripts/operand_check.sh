@@ -16,13 +16,15 @@ cd "$project" || exit 1
 for tool in verilator jq; do
   command -v "$tool" >/dev/null || { echo "OPERAND FAIL: $tool not found"; exit 1; }
 done
-rtl=$(jq -r '.files[]' design.json) || { echo "OPERAND FAIL: cannot read design.json"; exit 1; }
+design=${DESIGN_JSON:-design.json}
+rtl=$(jq -r '.files[]' "$design") || { echo "OPERAND FAIL: cannot read $design"; exit 1; }
+bench=$(jq -r '.bench.files[]' "$design") || { echo "OPERAND FAIL: cannot read $design"; exit 1; }
 
 # Build the bench with the checkers
 echo "OPERAND: building with $binds"
 verilator --binary --timing -Wno-fatal -j 8 --top-module francolin_bic_tb -Mdir "$work/obj" \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps --assert \
-  model/bic_model.sv tb/francolin_bic_tb.sv $rtl models/*.v tests/operands/operand_hold.sv $binds \
+  $bench $rtl models/*.v tests/operands/operand_hold.sv $binds \
   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$work/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$work/obj/Vfrancolin_bic_tb" ]; then
   grep -E "^%Error" "$work/build.log" | head -20

@@ -24,7 +24,7 @@ fail() {
 for tool in openroad yosys verilator tclsh jq timeout awk; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-bench=$(jq -r '.bench.files[]' "$project/design.json" | sed "s|^|$project/|") || fail "cannot read the bench files of design.json"
+bench=$(jq -r '.bench.files[]' "${DESIGN_JSON:-$project/design.json}" | sed "s|^|$project/|") || fail "cannot read the bench files of design.json"
 sram_models=("$project"/models/*.v)
 inputs=("$database" "$clock_gates" "$window" "${sram_models[@]}")
 [ "$spef" = none ] || inputs+=("$spef")

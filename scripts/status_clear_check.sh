@@ -4,9 +4,10 @@
 set -u
 project=$(cd "$(dirname "$0")/.." && pwd)
 cases=$project/tests/cases
-status=$project/rtl/bic_status.sv
-slave=$project/rtl/bic_ahb.sv
-gate=$project/rtl/clock_gate.sv
+rtl=${RTL_DIR:-$project/rtl}
+status=$rtl/bic_status.sv
+slave=$rtl/bic_ahb.sv
+gate=$rtl/clock_gate.sv
 work=${STATUS_CLEAR_DIR:-$project/build/checks/status_clear}
 tasks="prove pix_reset_flags pix_reset_rule pix_reset_view cover"
 

@@ -20,7 +20,7 @@ done
 if [ $# -gt 0 ]; then
   rtl=("$@")
 else
-  list=$(jq -r '.files[]' "$project/design.json") || fail "cannot read the file list of design.json"
+  list=$(jq -r '.files[]' "${DESIGN_JSON:-$project/design.json}") || fail "cannot read the file list of design.json"
   rtl=()
   for file in $list; do rtl+=("$project/$file"); done
 fi

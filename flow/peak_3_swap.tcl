@@ -1,0 +1,91 @@
+# Peak code ECO: extraction, timing and flavor swaps on the routed ECO database
+
+source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/clock_align.tcl
+
+read_corner_views {slow fast}
+read_db $build/peak_2_route.odb
+set block [ord::get_db_block]
+
+# Extract the routed wires as the finish stage does
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/peak_2_route.spef
+read_constraints_on_wires [list apply {{file} {
+  foreach corner {slow fast} { read_spef -corner $corner $file }
+}} $build/peak_2_route.spef]
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_stage peak_3_input PEAK_ROUTED
+
+# Keep the clock tree's flavors, as the release's ECO does
+set clock_cells {}
+foreach inst [concat [clock_drivers pix_clk] [clock_drivers fab_clk]] { dict set clock_cells [$inst getName] 1 }
+
+proc allowed {master_name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $master_name]} { return 0 }
+  }
+  return 1
+}
+
+# Return the next faster (RVT to LVT to SLVT) flavor of a cell's master, or NULL
+proc faster_master {inst} {
+  set steps {R L L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> base flavor]} { return NULL }
+  if {![dict exists $steps $flavor]} { return NULL }
+  set name $base[dict get $steps $flavor]
+  if {![allowed $name]} { return NULL }
+  return [[ord::get_db] findMaster $name]
+}
+
+# Return the logic cells on the worst path to each endpoint that misses setup at the slow corner
+proc setup_path_insts {} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[dict exists $::clock_cells [$inst getName]]} continue
+      if {![[$inst getMaster] isSequential]} { dict set found [$inst getName] $inst }
+    }
+  }
+  return [dict values $found]
+}
+
+proc setup_misses {} {
+  return [llength [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 \
+    -endpoint_path_count 1]]
+}
+
+# Swap the cells on the failing setup paths to faster flavors, a round at a time. A flavor has the
+# same footprint and pins, so the routed wires stay as they are. A swap that makes hold fail at the
+# fast corner is given back.
+set original {}
+for {set round 1} {$round <= 10} {incr round} {
+  set misses [setup_misses]
+  if {$misses == 0} break
+  set swapped 0
+  foreach inst [setup_path_insts] {
+    set faster [faster_master $inst]
+    if {$faster eq "NULL"} continue
+    if {![dict exists $original [$inst getName]]} { dict set original [$inst getName] [$inst getMaster] }
+    $inst swapMaster $faster
+    incr swapped
+  }
+  puts [format "PEAK: round %d, %d setup misses, worst %.1f ps, %d cells swapped to a faster flavor" \
+    $round $misses [lindex [corner_slack slow max] 0] $swapped]
+  if {$swapped == 0} break
+}
+set hold_worst [lindex [corner_slack fast min] 0]
+if {$hold_worst < 0 && [dict size $original]} {
+  dict for {name master} $original { [$block findInst $name] swapMaster $master }
+  puts [format "PEAK: hold read %.1f ps after the swaps, so every swap was given back" $hold_worst]
+  set original {}
+}
+puts [format "PEAK: %d cells on a faster flavor; setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
+  [dict size $original] [lindex [corner_slack slow max] 0] [lindex [corner_slack fast min] 0]]
+
+report_stage peak_3_swap PEAK_SWAP
+save_stage peak_3_swap

@@ -20,6 +20,19 @@ ifeq ($(strip $(RTL_FILES)),)
 endif
 
 STAMPS := $(BUILD)/stamps
+
+# Peak code ECO folders (rules at the end)
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_BUILD := $(ECO_DIR)/flow
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RUN = DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_BUILD) ECO_START_DIR=$(BUILD) ECO_PATCH=$(ECO_BUILD)/peak_patch.tcl
+ECO_LIBERTY = $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+BASE_SOURCES := $(RTL_FILES) model/bic_model.sv tb/francolin_bic_tb.sv
 COMMON := flow/platform.tcl flow/common.tcl
 SDC := constraints/francolin_bic_func.sdc constraints/francolin_bic_shift.sdc constraints/francolin_bic_common.sdc
 OPENROAD_RUN = $(OPENROAD) -no_splash -exit
@@ -392,19 +405,45 @@ SIGNOFF_LOGS := build/signoff-logs
 # RECORD=1 writes the run's figures into runs/signoff.csv; without it sign-off compares them with the committed file
 RECORD ?=
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v views
+# The peak code ECO's own checks run on its final database and its patched sources, each in a folder of its own
+PEAK_CONFIG := signoff/francolin_bic_peak.toml
+ECO_CHECKS := $(ECO_DIR)/checks
+PEAK_CHECK_VARS = DESIGN=$(ECO_DESIGN) CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/final_slow.spef \
+  RTL_DIR=$(ECO_SRC)/rtl XPROP_DIR=$(ECO_CHECKS)/xprop OPERAND_DIR=$(ECO_CHECKS)/operands SCAN_DIR=$(ECO_CHECKS)/scan \
+  POWER_DIR=$(ECO_CHECKS)/power STATUS_CLEAR_DIR=$(ECO_CHECKS)/status_clear STRESS_PORT_DIR=$(ECO_CHECKS)/stress_port
+
+.PHONY: peak-own-checks peak-clock-report peak-mutants
+peak-own-checks:
+	@failed=""; \
+	$(MAKE) -k own-checks scan-shift power-ratios dead-tree $(PEAK_CHECK_VARS) || failed="$$failed own-checks"; \
+	$(MAKE) -k check-lef port-timing BUILD=$(ECO_HAND_OFF) FINAL=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "PEAK CHECKS FAIL:$$failed"; exit 1; fi
+
+peak-clock-report:
+	$(MAKE) -k clock-report CLOCK_DIR=$(ECO_BUILD) DESIGN=$(ECO_DESIGN)
+
+peak-mutants: $(ECO_DESIGN)
+	scripts/peak_mutants.sh
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/1_synth.v views $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb peak-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	echo "SIGNOFF: signoff run started, log in $(SIGNOFF_LOGS)/signoff.log"; \
+	echo "SIGNOFF: signoff runs started, logs in $(SIGNOFF_LOGS)/signoff.log and $(SIGNOFF_LOGS)/signoff-peak.log"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(filter 1,$(RECORD)),--record) --out build/signoff/$(TOP) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & signoff_job=$$!; \
-	echo "SIGNOFF: own checks, clock report and checks on bad inputs, logs in $(SIGNOFF_LOGS)"; \
+	$(SIGNOFF) run $(PEAK_CONFIG) $(if $(filter 1,$(RECORD)),--record) --out build/signoff/$(TOP)_peak > $(SIGNOFF_LOGS)/signoff-peak.log 2>&1 & peak_job=$$!; \
+	echo "SIGNOFF: own checks, clock reports and checks on bad inputs, logs in $(SIGNOFF_LOGS)"; \
 	$(MAKE) -k own-checks scan-shift power-ratios dead-tree check-lef port-timing CHECK_DB=$(BUILD)/final.odb > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || failed="$$failed own-checks"; \
+	$(MAKE) peak-own-checks > $(SIGNOFF_LOGS)/own-checks-peak.log 2>&1 || failed="$$failed own-checks-peak"; \
 	$(MAKE) -k clock-report > $(SIGNOFF_LOGS)/clock-report.log 2>&1 || failed="$$failed clock-report"; \
+	$(MAKE) peak-clock-report > $(SIGNOFF_LOGS)/clock-report-peak.log 2>&1 || failed="$$failed clock-report-peak"; \
+	$(MAKE) peak-mutants > $(SIGNOFF_LOGS)/peak-mutants.log 2>&1 || failed="$$failed peak-mutants"; \
 	$(MAKE) test-own-checks > $(SIGNOFF_LOGS)/test-own-checks.log 2>&1 || failed="$$failed test-own-checks"; \
-	echo "SIGNOFF: own checks done, waiting for signoff run"; \
+	echo "SIGNOFF: own checks done, waiting for the signoff runs"; \
 	wait $$signoff_job || failed="$$failed signoff"; \
-	grep -h -E '^(PASS|FAIL|ERROR|PENDING|SIGNOFF)' $(SIGNOFF_LOGS)/signoff.log; \
-	grep -h -E '(FAIL|PASS)' $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_LOGS)/clock-report.log $(SIGNOFF_LOGS)/test-own-checks.log; \
+	wait $$peak_job || failed="$$failed signoff-peak"; \
+	grep -h -E '^(PASS|FAIL|ERROR|PENDING|SIGNOFF)' $(SIGNOFF_LOGS)/signoff.log $(SIGNOFF_LOGS)/signoff-peak.log; \
+	grep -h -E '(FAIL|PASS)' $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_LOGS)/own-checks-peak.log $(SIGNOFF_LOGS)/clock-report.log \
+	  $(SIGNOFF_LOGS)/clock-report-peak.log $(SIGNOFF_LOGS)/peak-mutants.log $(SIGNOFF_LOGS)/test-own-checks.log; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
 
@@ -416,17 +455,6 @@ picture:
 
 # Peak code ECO on release 1.1's final database. The patches in eco/ are applied to a copy of the
 # sources in build/eco/src, and every ECO step saves its database in build/eco/flow.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_BUILD := $(ECO_DIR)/flow
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RUN = DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_BUILD) ECO_START_DIR=$(BUILD) ECO_PATCH=$(ECO_BUILD)/peak_patch.tcl
-ECO_LIBERTY = $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
-  $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-BASE_SOURCES := $(RTL_FILES) model/bic_model.sv tb/francolin_bic_tb.sv
 
 .PHONY: peak-src peak-synth peak-patch peak-apply peak-route peak-swap peak-final peak-gds peak-views peak
 

@@ -5,6 +5,31 @@ A release of francolin-bic is one commit whose build has passed the whole sign-o
 The newest release comes first.
 Each release names the runs behind its figures, and the run records hold their reports.
 
+1.2 (not released)
+------------------
+
+Release 1.2 is to add the register PEAK (0x01C) and a programmable peak code per channel, which limits every compensated output code, as the display's timing controller asks: on this panel the top codes, once a gain above one lifts them, drive aged subpixels past their rated current (specification, Output code; interface, Registers).
+Software written for release 1.1 gets release 1.1's output codes, since a fabric-domain reset sets every field of PEAK to 1023.
+It is made as a functional ECO on release 1.1's routed database (:doc:`eco_peak`): ``rtl/``, ``tb/``, ``model/`` and the stage scripts of release 1.1 stay as they are, and ``make`` still builds release 1.1.
+
+It is not released.
+The patch, its bench and the placement of its cells are done, but the detailed route of the changed nets did not converge, and sign-off's equivalence check on the placed ECO database finds ``hreadyout`` and ``hresp`` left with release 1.1's logic (run records, Release 1.2 peak code ECO).
+
+Done so far
+~~~~~~~~~~~
+
+- The specification, the interface and the ECO's plan, reviewed before the patch was final (design review, Peak code ECO). The review's high finding, a fabric reset changing PEAK under a commit already received, is answered by a copy that the COMMIT write takes.
+- ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, with the bench run ``peak``; the ECO's sign-off configuration passes ``lock``, ``design``, ``bench`` (12 runs), ``coverage`` and ``mutants``, and ``make peak-mutants`` catches all 15 hand-made mutants of the new logic.
+- The ECO stage through placement: 552 cells added (517 from the patch, 15 tree buffers, 20 hold buffers), none resized, none moved, 24 removed; three new clock gates, each beside a start gate of its branch; every new register on a scan chain; setup +2.7 ps at SS and hold +3.0 ps at FF on release 1.1's wires before routing. Sign-off passes ``placement``, ``size``, ``structure``, ``crossings`` and ``frozen`` on that database.
+- A fresh clone of main at ``0046f2d`` built release 1.1 from an empty folder with ``make gds views THREADS=8`` in 2 h 58 min beside other runs, and gave the same 26 files as build A.
+
+Open
+~~~~
+
+- The detailed route of the changed nets alone, with every other net's wires fixed, left 3,173 markers after its first iteration, and each iteration takes about 40 minutes at four threads, so the ECO stage's 60-minute target is missed.
+- ``equiv`` and ``rtl`` fail on ``u_ahb.hreadyout`` and ``u_ahb.hresp``: the extractor's random patterns never decode 0x01C, and its ABC proof passed, for a cause not traced.
+- No final database, so no views, clock report, IR drop, power ratios, clock tree power or sign-off on a routed ECO database.
+
 1.1
 ---
 

@@ -67,3 +67,7 @@ release_1_1_a_eco_2,2026-12-27,4fc2b54,eco,60311,7996.2,2.7,0.0,3.0,,,gate _9250
 release_1_1_a_eco_3,2026-12-27,6dead39,eco,60311,7996.2,2.7,0.0,3.0,,,gate _92508_ on LVT and its six last buffers a flavor slower; build B equal
 release_1_1_a_signoff_record,2026-12-27,e64b084,sign-off,60311,7996.2,2.7,0.0,3.0,,0,SIGNOFF PASS (29 groups) with --record; SIGNOFF TARGET FAIL on the clock report's expected line (pix_clk named; fab_clk buffer weakened)
 release_1_1_a_signoff,2026-12-27,70e273c,sign-off,60311,7996.2,2.7,0.0,3.0,,0,SIGNOFF PASS (30 groups) and SIGNOFF TARGET PASS; signoff run --release PASS; clock tree 0.696 mW idle 2.660 mW full at TT
+release_1_1_c,2026-12-28,0046f2d,views,60311,7996.2,2.7,0.0,3.0,,0,fresh clone from an empty build folder under make gds views THREADS=8; compare_builds.sh against build A: 26 of 26 files equal
+release_1_2_patch,2026-12-28,f4bbf44,eco patch,,,,,,,,66 changed points and 133 new registers; 517 cells added and 24 removed; extractor's ABC proof equivalent (7666 points)
+release_1_2_apply,2026-12-28,f4bbf44,eco placement,60839,8078.4,2.7,0.0,3.0,,,552 cells added (20 hold buffers and 15 tree buffers among them); release 1.1 wires with new nets unwired; sign-off equiv fails on hreadyout and hresp
+release_1_2_route_1,2026-12-28,f4bbf44,eco route,60839,8078.4,,,,,3173,803 changed nets routed with every other net fixed; 3173 markers after iteration 0 (40 min at 4 threads); stopped in iteration 1 at 2739

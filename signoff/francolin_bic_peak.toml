@@ -4,9 +4,13 @@ include = "signoff/francolin_bic.limits.toml"
 design = "build/eco/design.json"
 patience = 4
 
+# the ECO step whose database is judged: final, or peak_1_apply to check the patch before routing
+[vars]
+stage = "final"
+
 [files]
 synth = "build/eco/flow/1_synth.v"
-odb = "build/eco/flow/final.odb"
+odb = "build/eco/flow/$stage.odb"
 gds = "build/eco/flow/final.gds"
 
 # functional and scan shift modes
@@ -46,7 +50,8 @@ built = "build/eco/hand-off/views/francolin_bic_*.lib"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 is a functional ECO on release 1.1's routed database: new cells go into the gaps, and no start cell moves"
+except = ["_92550__10", "_92549__9", "_91563_", "_90957_", "_91974_", "_91923_", "_91922_", "_91762_", "_89362_", "_89364_", "_89365_", "_89366_", "_89367_", "_89368_", "_89369_", "_89370_", "_89371_", "_89372_", "_89373_", "_89374_", "_89375_", "_89376_", "_90958_", "_90956_"]
+reason = "release 1.2 is a functional ECO on release 1.1's routed database: no start cell moves, and the patch removes the tie cells of hrdata[15:14] and the gates whose only loads were the next-state logic that it replaced (flow/eco_patch.py report)"
 
 # scan chains are stitched after placement
 [[inserted]]
@@ -114,7 +119,7 @@ reason = "each side's reset state reaches the other only through a synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.range[*][*]_reg", "u_ahb.pwl[*][*]_reg", "u_ahb.peak[*]_reg", "u_ahb.fab_stress_en_reg", "u_ahb.fab_height[*]_reg", "u_ahb.fab_width[*]_reg", "u_ahb.fab_enable_reg"]
+from = ["u_ahb.range[*][*]_reg", "u_ahb.pwl[*][*]_reg", "u_ahb.peak_commit[*]_reg", "u_ahb.fab_stress_en_reg", "u_ahb.fab_height[*]_reg", "u_ahb.fab_width[*]_reg", "u_ahb.fab_enable_reg"]
 reason = "shadow registers and tables, held by STATUS.BUSY refusing writes, copied into the pixel domain on the synchronized commit request"
 
 [[crossing]]

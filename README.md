@@ -9,6 +9,7 @@ It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 
 Release 1.1 (clock tree power) is signed off at `70e273c`, where `make signoff` on build A ended `SIGNOFF PASS` and `SIGNOFF TARGET PASS` with every own check passing, and the figures below come from that build.
 A fresh clone of `0046f2d` repeated the release from an empty build folder with one `make signoff`, every stage's figures equal to build A's.
 Release 1.0.1 (`47ca161`) stays signed off and buildable from its commit.
+Release 1.2, which adds the register PEAK and a per-channel peak code as a functional ECO on release 1.1's routed database, is not signed off: its patch, bench and placement are done, but the detailed route of its changed nets has not converged and sign-off's equivalence check fails on two AHB response registers (run records, Release 1.2 peak code ECO).
 The release notes give each release's changes, builds, sign-off and figures.
 
 ## Targets and results
@@ -48,12 +49,16 @@ All results are from release 1.1's build A, recorded by `make signoff RECORD=1` 
 
 | Release | Commit | Build | Sign-off |
 |---|---|---|---|
+| 1.2 | not released | ECO on a copy of release 1.1's build A; a fresh build of release 1.1 from an empty folder gave the same 26 files | open: route not converged, `equiv` and `rtl` fail on `hreadyout` and `hresp` |
 | 1.1 | `70e273c` | builds A and B from empty build folders at `4db4e3f`, the ECO onward at `6dead39` | `SIGNOFF PASS` and `SIGNOFF TARGET PASS`, repeated from a clean checkout at `0046f2d` |
 | 1.0.1 | `47ca161` | builds A and B from empty build folders at `6761f5e` | `SIGNOFF PASS` and `SIGNOFF TARGET PASS` |
 | 1.0 | `e398569` | closure run D from an empty build folder at `5dd4681` | `SIGNOFF PASS`, but a clean rebuild of `ec4961c` failed `rebuilt` and the clock report |
 
 ## Known limitations
 
+- Release 1.2's detailed route of the changed nets did not converge (3,173 markers after the first iteration, 40 minutes at four threads), so it has no final database, views or sign-off (run records, Release 1.2 peak code ECO).
+- Release 1.2's patch leaves release 1.1's logic for `hreadyout` and `hresp`, which sign-off's equivalence check finds and the patch extractor's own proof passed; the cause in the extractor was not traced (run records, Release 1.2 peak code ECO).
+- Release 1.2's patch removes 24 start cells, the ties of `hrdata[15:14]` and gates left without load (run records, Release 1.2 peak code ECO).
 - Setup at SS has 2.7 ps to spare and hold at FF 3.0 ps, and the ECO's gate step that closed the last setup miss has met one case so far (release notes, 1.1).
 - The clock tree meets its idle power target by 4.4 uW, so any change to the tree must be measured again (release notes, 1.1).
 - `fab_clk` spreads 97.6 ps at SS, and no delay buffers are added after the tree's repair, so many tree items end off their target (release notes, 1.1).
@@ -93,6 +98,9 @@ The own checks are `make own-checks` (four-state reset simulation, multiplier op
 
 Times vary from machine to machine. On this machine (15 cores, 47 GB), `make ci` took about 20 minutes from an empty build folder with `THREADS=4`, and one `make signoff THREADS=8` from a fresh clone of release 1.1 took 5 h 25 min, 2 h 20 min of it in detailed routing (peak 21.8 GB). The sign-off alone took about 25 minutes in closure run D, beside about an hour of own checks.
 
+The release 1.2 ECO has its own targets, each saving its database in `build/eco/flow/`: `peak-src` (the patches in `eco/` applied to a copy of the sources), `peak-synth`, `peak-patch` (`flow/eco_patch.py`), `peak-apply`, `peak-route`, `peak-swap`, `peak-final`, `peak-gds` and `peak-views`; `make peak-mutants` runs the hand-made mutants of its new logic, and `make signoff` runs both sign-off configurations and the own checks on both final databases.
+Build times vary from machine to machine.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -102,6 +110,7 @@ Times vary from machine to machine. On this machine (15 cores, 47 GB), `make ci`
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage; `scripts/` flow checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of releases 1.1 (`francolin_bic`) and 1.2 (`francolin_bic_peak`), the locked limits and the pending list |
+| `eco/` | release 1.2's RTL, model and testbench changes as patches, which `make` applies to a copy |
 | `runs/` | run table, run records, pictures and report excerpts |
 | `views/` | the hand-off's LEF abstract and Liberty views at SS and FF, written by `make views` and copied in by `make commit-views` |

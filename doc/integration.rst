@@ -178,3 +178,11 @@ Every figure that involves an SRAM pin is therefore an estimate: slack on paths 
 The Liberty views of the block inherit this on every arc that passes through an SRAM.
 The platform ships no layout for either macro, so the GDS holds each SRAM as an empty cell of its name, to be replaced by the memory's own layout.
 The power ratios and sign-off's power figure are compared in the run records (Power ratios).
+
+Release 1.2
+-----------
+
+Release 1.2 adds one register, PEAK at 0x01C, which limits each channel's compensated output code (interface, Registers; specification, Output code).
+Its ports, pins and outline are release 1.1's, and after a fabric-domain reset its output codes are release 1.1's.
+Release 1.2 is not released: its ECO has no routed database yet, so it has no views of its own, and the views in ``views/`` are release 1.1's (release notes, 1.2).
+When it is released, its views go to ``views/peak/``, and what moved in them will be listed here.

@@ -26,7 +26,7 @@ Done so far
 Open
 ~~~~
 
-- The detailed route of the changed nets alone, with every other net's wires fixed, left 3,173 markers after its first iteration, and each iteration takes about 40 minutes at four threads, so the ECO stage's 60-minute target is missed.
+- The detailed route of the changed nets alone, with every other net's wires fixed, left 3,173 markers after its first iteration, and each iteration takes about 40 minutes at four threads. Routing also the 3,308 nets whose M1 or M2 guides cross new cells brought the markers from 8,685 to 1,719 in two iterations at ten threads, but it had not finished after 90 minutes, so the ECO stage's 60-minute target is missed.
 - ``equiv`` and ``rtl`` fail on ``u_ahb.hreadyout`` and ``u_ahb.hresp``: the extractor's random patterns never decode 0x01C, and its ABC proof passed, for a cause not traced.
 - No final database, so no views, clock report, IR drop, power ratios, clock tree power or sign-off on a routed ECO database.
 

@@ -105,7 +105,8 @@ A second route (``make peak-route THREADS=10``) also took out the wires of the 3
     [INFO DRT-0199]   Number of violations = 8685.
     [INFO DRT-0267] cpu time = 02:52:11, elapsed time = 00:18:37, memory = 19326.22 (MB), peak = 21571.76 (MB)
 
-Its markers were M2 and M3 shorts (1,133 and 1,072), M2 end-of-line keep-outs (1,149) and the same 469 M1 spacing markers as the first route, which no routing changes, since no net has M1 wires; so they lie between cell shapes, which the legalization and the fill put back beside the new cells can leave, and that was not traced.
+Iteration 1 left 1,719 markers, and iteration 2 stood at 1,522 at 70% when the session's time for runs ran out (11:13), about 90 minutes after the route began; it is not finished, so no routed ECO database exists.
+The first iteration's markers were M2 and M3 shorts (1,133 and 1,072), M2 end-of-line keep-outs (1,149) and the same 469 M1 spacing markers as the first route, which no routing changes, since no net has M1 wires; so they lie between cell shapes, which the legalization and the fill put back beside the new cells can leave, and that was not traced.
 
 Not done or not met
 -------------------

@@ -56,7 +56,7 @@ All results are from release 1.1's build A, recorded by `make signoff RECORD=1` 
 
 ## Known limitations
 
-- Release 1.2's detailed route of the changed nets did not converge (3,173 markers after the first iteration, 40 minutes at four threads), so it has no final database, views or sign-off (run records, Release 1.2 peak code ECO).
+- Release 1.2's detailed route of the changed nets did not finish (1,719 markers after two iterations of its second form, about 90 minutes), so it has no final database, views or sign-off (run records, Release 1.2 peak code ECO).
 - Release 1.2's patch leaves release 1.1's logic for `hreadyout` and `hresp`, which sign-off's equivalence check finds and the patch extractor's own proof passed; the cause in the extractor was not traced (run records, Release 1.2 peak code ECO).
 - Release 1.2's patch removes 24 start cells, the ties of `hrdata[15:14]` and gates left without load (run records, Release 1.2 peak code ECO).
 - Setup at SS has 2.7 ps to spare and hold at FF 3.0 ps, and the ECO's gate step that closed the last setup miss has met one case so far (release notes, 1.1).

@@ -396,7 +396,7 @@ power-report:
 	cp build/power_ratios.rst runs/power_ratios.rst
 
 test-own-checks:
-	scripts/test_checks.sh
+	ECO_LIBERTY="$(ECO_LIBERTY)" scripts/test_checks.sh
 
 # Every stage from a clean checkout through the ECO and the GDS, then the whole sign-off and the own
 # checks side by side; every check runs even when another fails, and the target fails at the end if any did
@@ -504,17 +504,28 @@ $(ECO_BUILD)/peak_1_apply.odb: $(ECO_STAMPS)/apply.hash
 	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_1_apply.tcl > $(ECO_BUILD)/peak_1_apply.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_1_apply.log; exit 1; }
 	@grep -h '^PEAK' $(ECO_BUILD)/peak_1_apply.log
 
-$(ECO_STAMPS)/route.hash: $(ECO_BUILD)/peak_1_apply.odb flow/peak_2_route.tcl $(LATE) $(SDC) FORCE
-	$(call content_stamp,$(OPENROAD) -version; cat $(ECO_BUILD)/peak_1_nets.txt)
+$(ECO_STAMPS)/route.hash: $(ECO_BUILD)/peak_1_apply.odb flow/peak_2_scratch.py flow/peak_2_route.tcl flow/peak_2_merge.py \
+  flow/peak_2_check.tcl $(COMMON) FORCE
+	$(call content_stamp,$(OPENROAD) -version; cat $(ECO_BUILD)/peak_1_nets.txt $(ECO_BUILD)/peak_1_cells.txt)
 
+# Route the changed nets in a scratch design where every kept net is special, then copy their wires back
 $(ECO_BUILD)/peak_2_route.odb: $(ECO_STAMPS)/route.hash
+	$(ECO_RUN) $(OPENROAD) -python -no_splash -exit flow/peak_2_scratch.py > $(ECO_BUILD)/peak_2_scratch.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/peak_2_scratch.log; exit 1; }
 	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_2_route.tcl > $(ECO_BUILD)/peak_2_route.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_route.log; exit 1; }
-	@grep -h '^PEAK' $(ECO_BUILD)/peak_2_route.log
+	$(ECO_RUN) $(OPENROAD) -python -no_splash -exit flow/peak_2_merge.py > $(ECO_BUILD)/peak_2_merge.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/peak_2_merge.log; exit 1; }
+	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_2_check.tcl > $(ECO_BUILD)/peak_2_check.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_check.log; exit 1; }
+	@grep -h '^PEAK' $(ECO_BUILD)/peak_2_scratch.log $(ECO_BUILD)/peak_2_route.log $(ECO_BUILD)/peak_2_merge.log \
+	  $(ECO_BUILD)/peak_2_check.log
 
-$(ECO_STAMPS)/swap.hash: $(ECO_BUILD)/peak_2_route.odb flow/peak_3_swap.tcl flow/clock_align.tcl $(LATE) $(SDC) FORCE
+$(ECO_STAMPS)/swap.hash: $(ECO_BUILD)/peak_2_route.odb flow/peak_3_extract.tcl flow/peak_3_swap.tcl flow/clock_align.tcl \
+  $(LATE) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 
 $(ECO_BUILD)/peak_3_swap.odb: $(ECO_STAMPS)/swap.hash
+	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_3_extract.tcl > $(ECO_BUILD)/peak_3_extract.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/peak_3_extract.log; exit 1; }
 	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_3_swap.tcl > $(ECO_BUILD)/peak_3_swap.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_3_swap.log; exit 1; }
 	@grep -h '^PEAK' $(ECO_BUILD)/peak_3_swap.log
 

@@ -1094,11 +1094,14 @@ class Patch:
 
     def index_start(self):
         depth = self.start.buffer_depth()
+        port_words = {self.start_value[port] for port in self.start.inputs if port not in self.start.hold_zero}
         best = {}
         for net, word in self.start_value.items():
             if net in (CONST0, CONST1) or net in self.start.clock_nets or degenerate(word):
                 continue
-            rank = (depth.get(net, 0), net)
+
+            # Take an input port from the end of its hold buffers, where the start registers load it
+            rank = (-depth.get(net, 0) if word in port_words else depth.get(net, 0), net)
             if word not in best or rank < best[word]:
                 best[word] = rank
         self.by_signature = {word: rank[1] for word, rank in best.items()}
@@ -1738,6 +1741,11 @@ class BlifWriter:
         polarity = "1" if len(ones) <= size // 2 else "0"
         rows = ones if polarity == "1" else [row for row in range(size) if not table >> row & 1]
         self.lines.append(f".names {' '.join(inputs)} {output}")
+
+        # Write a constant one as a full cube, since a cover without cubes reads as zero in either polarity
+        if not rows and polarity == "0":
+            self.lines.append(f"{'-' * len(inputs)} 1" if inputs else "1")
+            return
         for row in rows:
             pattern = "".join("1" if row >> index & 1 else "0" for index in range(len(inputs)))
             self.lines.append(f"{pattern} {polarity}" if inputs else polarity)
@@ -2218,21 +2226,24 @@ def verify(session, phase):
             raise EcoError(f"the patch removes {cell}, which the start netlist lacks")
         del result.cells[cell]
     checked = Design(result, "patched start", options.hold_zero)
-    failures = [(f"same patterns: {text}", difference)
-                for text, difference in session.check(checked, patch.clock_sources, stimulus, "same patterns")]
-    for offset in range(1, options.clean + 1):
+    failures = []
+    for offset in range(0 if options.proof_only else options.clean + 1):
+        if offset == 0:
+            failures += [(f"same patterns: {text}", difference)
+                         for text, difference in session.check(checked, patch.clock_sources, stimulus, "same patterns")]
+            continue
         fresh = Stimulus(options.seed + offset)
         failures += [(f"fresh patterns of seed {fresh.seed}: {text}", difference)
                      for text, difference in session.check(checked, patch.clock_sources, fresh, "fresh patterns")]
     proof = Proof("not run")
-    if options.prove:
+    if options.prove or options.proof_only:
         proof = prove(session.patched, checked, session.correspondence, patch.clock_sources, options)
     session.checks.append(f"proof: {proof.verdict}" + (f", failing at {', '.join(proof.points[:10])}"
                                                         if proof.failed else ""))
     for check in session.checks:
         phase(f"check of {options.check}: {check}")
     fail_on(failures)
-    if options.prove and "equivalent" not in proof.verdict.lower():
+    if (options.prove or options.proof_only) and "equivalent" not in proof.verdict.lower():
         raise EcoError(f"the proof of the patch was not decided ({proof.verdict})")
     if proof.failed:
         raise EcoError(f"ABC finds the patched start netlist different from the patched netlist at "
@@ -2301,6 +2312,8 @@ def main():
                         help="cells that the remapping leaves out")
     parser.add_argument("--no-prove", dest="prove", action="store_false", help="skip the proof by ABC")
     parser.add_argument("--prove-seconds", type=int, default=300)
+    parser.add_argument("--proof-only", action="store_true",
+                        help="with --check, judge the patch by the proof alone, without the random patterns")
     options = parser.parse_args()
     if not options.check and not (options.out and options.report):
         parser.error("--out and --report are needed unless --check is given")

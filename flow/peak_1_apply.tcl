@@ -120,24 +120,9 @@ proc eco_remove {inst_name} { lappend ::removed [[find_inst $inst_name] getName]
 
 source $patch_file
 
-# Remove the start cells that the patch leaves without load, and the nets left empty
-set emptied 0
-foreach name $removed {
-  set inst [find_inst $name]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
-  }
-  odb::dbInst_destroy $inst
-  foreach net $nets {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-      incr emptied
-    }
-  }
-}
-puts "PEAK: patch added [llength $new_insts] cells ([llength $new_flops] registers), removed [llength $removed] start cells and $emptied nets"
+# Keep the start cells that the patch leaves without load where they are, since the ECO moves and
+# removes no start cell. Their inputs load nets that keep their wires, and their outputs drive nothing.
+puts "PEAK: patch added [llength $new_insts] cells ([llength $new_flops] registers), [llength $removed] start cells left without load"
 
 # Check every new cell's signal pins, leaving the scan and clock pins of new registers to later steps
 foreach name $new_insts {
@@ -280,7 +265,9 @@ foreach name $new_flops {
   $inst setPlacementStatus PLACED
 }
 
-# Return the buffer levels between a gate and the registers that it clocks, taken at its first register
+# Return the buffer levels between a gate and the registers that it clocks, taken at its first register,
+# and the cell of the level that drives the registers. A level above it can be one of the tree's delay
+# buffers (BUFx2), which made a copied branch 88 ps late at FF.
 proc branch_depth {gate} {
   set net [[$gate findITerm GCLK] getNet]
   set buffer_master ""
@@ -295,7 +282,7 @@ proc branch_depth {gate} {
       if {$next eq "" && [regexp {^BUF} $master_name]} { set next [$iterm getInst] }
     }
     if {$next eq ""} { fail "the branch of [$gate getName] reaches no register" }
-    if {$buffer_master eq ""} { set buffer_master [[$next getMaster] getName] }
+    set buffer_master [[$next getMaster] getName]
     set net [[$next findITerm Y] getNet]
   }
   fail "the branch of [$gate getName] is deeper than 8 buffers"
@@ -547,12 +534,17 @@ foreach name [lsort $new_flops] {
 }
 puts "PEAK: $stitched new registers stitched into the scan chains"
 
-# Time the patched database on release 1.1's wires, with the new nets still without wires
+# Time the patched database on release 1.1's wires, and estimate the new nets' wires from placement.
+# Without the estimate a new gate was left driving 22 loads with a 360 ps slew. Routed, the new paths
+# still read up to 16 ps less hold slack than here, hence the hold margin below.
+set_flow_rc
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
 read_constraints_on_wires [list apply {{dir} {
   foreach corner {slow fast} { read_spef -corner $corner $dir/final_$corner.spef }
 }} $start_dir]
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_flow_rc
 apply_dont_use
 report_stage peak_1_patched PEAK_PATCHED
 
@@ -573,11 +565,51 @@ foreach net [$block getNets] {
 }
 # Size only on setup, since a buffer on a path through start cells would change start nets. Hold
 # repair puts buffers on new nets alone, so the start cells that load them are let go first.
+repair_design -verbose
 repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 repair_timing -hold -hold_margin 3 -setup_margin 20 -verbose
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# Pad the new registers' hold to 15 ps with a buffer in front of the pin, where setup has room, since
+# the routed new paths read up to 16 ps less than this estimate. Hold repair stops at the start paths
+# that it cannot change, so it is not given that margin.
+set hold_target 15
+set padded 0
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} { lappend pins [get_full_name $pin] }
+  }
+  set candidates {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[dict exists $start_cells [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set setup [find_timing_paths -path_delay max -scenes slow -to $pin]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < 60} continue
+    lappend candidates $name
+  }
+  foreach name $candidates {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    incr padded
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$iterm getNet] getName] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold_$padded \
+      -net_name eco_hold_net_$padded
+    incr count
+  }
+  puts "PEAK: hold round $round, $count buffers put in front of new registers"
+  if {$count == 0} break
+}
 
 legalize_new
 report_stage peak_1_apply PEAK_APPLY
@@ -611,7 +643,11 @@ foreach inst [$block getInsts] {
   puts $handle "[$inst getName] [[$inst getMaster] getName]"
 }
 close $handle
-puts "PEAK: cells_added $total, cells_resized $resized, cells_removed [llength $removed], nets to route [llength $changed]"
+set missing 0
+dict for {name entry} $start_cells {
+  if {[$block findInst $name] eq "NULL"} { incr missing }
+}
+puts "PEAK: cells_added $total, cells_resized $resized, cells_removed $missing, start cells without load [llength $removed], nets to route [llength $changed]"
 foreach master_name [lsort [dict keys $added]] { puts "PEAK:   [dict get $added $master_name] $master_name" }
 
 save_stage peak_1_apply

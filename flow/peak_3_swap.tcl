@@ -1,4 +1,4 @@
-# Peak code ECO: extraction, timing and flavor swaps on the routed ECO database
+# Peak code ECO: timing and flavor swaps on the routed ECO database
 
 source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/clock_align.tcl
@@ -7,10 +7,7 @@ read_corner_views {slow fast}
 read_db $build/peak_2_route.odb
 set block [ord::get_db_block]
 
-# Extract the routed wires as the finish stage does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/peak_2_route.spef
+# Time the routed wires as peak_3_extract.tcl extracted them
 read_constraints_on_wires [list apply {{file} {
   foreach corner {slow fast} { read_spef -corner $corner $file }
 }} $build/peak_2_route.spef]
@@ -39,9 +36,11 @@ proc faster_master {inst} {
 }
 
 # Return the logic cells on the worst path to each endpoint that misses setup at the slow corner
+# Sign-off extracts the wires again, so the swaps leave 5 ps of margin
+set setup_margin 5
 proc setup_path_insts {} {
   set found {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 \
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $::setup_margin -group_path_count 10000 \
       -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -55,14 +54,48 @@ proc setup_path_insts {} {
 }
 
 proc setup_misses {} {
-  return [llength [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 \
+  return [llength [find_timing_paths -path_delay max -scenes slow -slack_max $::setup_margin -group_path_count 10000 \
     -endpoint_path_count 1]]
 }
 
-# Swap the cells on the failing setup paths to faster flavors, a round at a time. A flavor has the
-# same footprint and pins, so the routed wires stay as they are. A swap that makes hold fail at the
-# fast corner is given back.
+# Return the drivers of the nets that break a slew limit
+proc slew_drivers {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set found [[$iterm getInst] getName] [$iterm getInst] }
+    }
+  }
+  return [dict values $found]
+}
+
+set hold_before [lindex [corner_slack fast min] 0]
 set original {}
+
+# Swap the drivers of nets that break a slew limit to a faster flavor, which drives harder in the same
+# footprint
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped 0
+  foreach inst [slew_drivers] {
+    set faster [faster_master $inst]
+    if {$faster eq "NULL"} continue
+    if {![dict exists $original [$inst getName]]} { dict set original [$inst getName] [$inst getMaster] }
+    $inst swapMaster $faster
+    incr swapped
+  }
+  puts "PEAK: slew round $round, $swapped drivers swapped to a faster flavor"
+  if {$swapped == 0} break
+}
+
+# Swap the cells on the failing setup paths to faster flavors, a round at a time. A flavor has the
+# same footprint and pins, so the routed wires stay as they are. The swaps are given back if they
+# make hold at the fast corner fail, or fail further than it did.
 for {set round 1} {$round <= 10} {incr round} {
   set misses [setup_misses]
   if {$misses == 0} break
@@ -79,7 +112,7 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$swapped == 0} break
 }
 set hold_worst [lindex [corner_slack fast min] 0]
-if {$hold_worst < 0 && [dict size $original]} {
+if {$hold_worst < 0 && $hold_worst < $hold_before && [dict size $original]} {
   dict for {name master} $original { [$block findInst $name] swapMaster $master }
   puts [format "PEAK: hold read %.1f ps after the swaps, so every swap was given back" $hold_worst]
   set original {}

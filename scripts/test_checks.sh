@@ -150,6 +150,21 @@ expect_failure lef_damaged '^LEF FAIL: 6 faults' \
 expect_failure port_timing_short '^PORTS FAIL: slow: no setup and clock-to-output arc on 1 ports: gain_valid' \
   python3 "$project/scripts/port_timing.py" "$project/tests/cases/port_timing_slow.lib" "$project/tests/cases/port_timing_fast.lib"
 
+# Swap a gate in the next-state cone of a register on the root clock, where the random patterns find no
+# difference, and let the patch extractor's proof alone judge the ECO's patch against it
+if ! wanted eco_patch_proof; then
+  :
+elif echo "TEST: eco_patch_proof bad netlist" && python3 "$project/tests/cases/eco_patch/make_bad_patched.py" \
+  "$project/build/eco/flow/1_synth.v" u_ahb.hreadyout_reg "$work/eco_patch_bad.v" > "$work/eco_patch_bad.log" 2>&1; then
+  expect_failure eco_patch_proof '^eco_patch: error: ABC finds the patched start netlist different .*R:u_ahb.hreadyout_reg' \
+    python3 "$project/flow/eco_patch.py" --start "$project/build/flow/final.v" --patched "$work/eco_patch_bad.v" \
+    --liberty ${ECO_LIBERTY:?ECO_LIBERTY is not set} --check "$project/build/eco/flow/peak_patch.tcl" --proof-only
+else
+  cat "$work/eco_patch_bad.log"
+  echo "TEST FAIL: eco_patch_proof could not make the bad netlist"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -gt 0 ]; then
   echo "TEST FAIL: $failures checks missed their bad input"
   exit 1

@@ -50,8 +50,6 @@ built = "build/eco/hand-off/views/francolin_bic_*.lib"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_92550__10", "_92549__9", "_91563_", "_90957_", "_91974_", "_91923_", "_91922_", "_91762_", "_89362_", "_89364_", "_89365_", "_89366_", "_89367_", "_89368_", "_89369_", "_89370_", "_89371_", "_89372_", "_89373_", "_89374_", "_89375_", "_89376_", "_90958_", "_90956_"]
-reason = "release 1.2 is a functional ECO on release 1.1's routed database: no start cell moves, and the patch removes the tie cells of hrdata[15:14] and the gates whose only loads were the next-state logic that it replaced (flow/eco_patch.py report)"
 
 # scan chains are stitched after placement
 [[inserted]]

@@ -1100,11 +1100,15 @@ class Patch:
             if net in (CONST0, CONST1) or net in self.start.clock_nets or degenerate(word):
                 continue
 
-            # Take an input port from the end of its hold buffers, where the start registers load it
-            rank = (-depth.get(net, 0) if word in port_words else depth.get(net, 0), net)
+            # Take an input port from the end of its hold buffers, where the start registers load it, and
+            # never the port itself, which must meet no logic before its buffer
+            if word in port_words:
+                rank = (net in self.start.inputs, -depth.get(net, 0), net)
+            else:
+                rank = (False, depth.get(net, 0), net)
             if word not in best or rank < best[word]:
                 best[word] = rank
-        self.by_signature = {word: rank[1] for word, rank in best.items()}
+        self.by_signature = {word: rank[-1] for word, rank in best.items()}
 
     def helper(self, base, order, predicate):
         name = f"{base}_ASAP7_75t_{self.flavor}"

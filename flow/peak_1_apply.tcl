@@ -611,6 +611,29 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$count == 0} break
 }
 
+# Buffer each input port that new cells load, since release 1.1 reads every port through a buffer
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  set pins {}
+  set insts {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $start_cells [$inst getName]]} continue
+    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lappend insts $inst
+  }
+  if {![llength $pins]} continue
+  incr port_buffers
+  lassign [centre_of $insts] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_port_$port_buffers \
+    -net_name eco_port_net_$port_buffers
+}
+puts "PEAK: $port_buffers input ports that new cells load given a buffer"
+
 legalize_new
 report_stage peak_1_apply PEAK_APPLY
 

@@ -78,17 +78,23 @@ proc slew_drivers {} {
 set hold_before [lindex [corner_slack fast min] 0]
 set original {}
 
-# Swap the drivers of nets that break a slew limit to a faster flavor, which drives harder in the same
-# footprint
-for {set round 1} {$round <= 3} {incr round} {
+# Swap cells to their next faster flavor, keeping each one's first master, and return the count
+proc swap_faster {insts} {
   set swapped 0
-  foreach inst [slew_drivers] {
+  foreach inst $insts {
     set faster [faster_master $inst]
     if {$faster eq "NULL"} continue
-    if {![dict exists $original [$inst getName]]} { dict set original [$inst getName] [$inst getMaster] }
+    if {![dict exists $::original [$inst getName]]} { dict set ::original [$inst getName] [$inst getMaster] }
     $inst swapMaster $faster
     incr swapped
   }
+  return $swapped
+}
+
+# Swap the drivers of nets that break a slew limit to a faster flavor, which drives harder in the same
+# footprint
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped [swap_faster [slew_drivers]]
   puts "PEAK: slew round $round, $swapped drivers swapped to a faster flavor"
   if {$swapped == 0} break
 }
@@ -99,14 +105,7 @@ for {set round 1} {$round <= 3} {incr round} {
 for {set round 1} {$round <= 10} {incr round} {
   set misses [setup_misses]
   if {$misses == 0} break
-  set swapped 0
-  foreach inst [setup_path_insts] {
-    set faster [faster_master $inst]
-    if {$faster eq "NULL"} continue
-    if {![dict exists $original [$inst getName]]} { dict set original [$inst getName] [$inst getMaster] }
-    $inst swapMaster $faster
-    incr swapped
-  }
+  set swapped [swap_faster [setup_path_insts]]
   puts [format "PEAK: round %d, %d setup misses, worst %.1f ps, %d cells swapped to a faster flavor" \
     $round $misses [lindex [corner_slack slow max] 0] $swapped]
   if {$swapped == 0} break

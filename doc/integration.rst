@@ -184,5 +184,5 @@ Release 1.2
 
 Release 1.2 adds one register, PEAK at 0x01C, which limits each channel's compensated output code (interface, Registers; specification, Output code).
 Its ports, pins and outline are release 1.1's, and after a fabric-domain reset its output codes are release 1.1's.
-Release 1.2 is not released: its ECO has no routed database yet, so it has no views of its own, and the views in ``views/`` are release 1.1's (release notes, 1.2).
+Release 1.2 is not released: its ECO has no signed-off database, so it has no views of its own, and the views in ``views/`` are release 1.1's (release notes, 1.2).
 When it is released, its views go to ``views/peak/``, and what moved in them will be listed here.

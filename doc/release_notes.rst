@@ -13,22 +13,24 @@ Software written for release 1.1 gets release 1.1's output codes, since a fabric
 It is made as a functional ECO on release 1.1's routed database (:doc:`eco_peak`): ``rtl/``, ``tb/``, ``model/`` and the stage scripts of release 1.1 stay as they are, and ``make`` still builds release 1.1.
 
 It is not released.
-The patch, its bench and the placement of its cells are done, but the detailed route of the changed nets did not converge, and sign-off's equivalence check on the placed ECO database finds ``hreadyout`` and ``hresp`` left with release 1.1's logic (run records, Release 1.2 peak code ECO).
+The patch, its bench, its placement and a detailed route of its changed nets are done, and sign-off's equivalence checks pass on the placed ECO database, but the routed wires break corner spacing against the wires that the ECO keeps, so no final ECO database is signed off (run records, Release 1.2 peak code ECO).
 
 Done so far
 ~~~~~~~~~~~
 
 - The specification, the interface and the ECO's plan, reviewed before the patch was final (design review, Peak code ECO). The review's high finding, a fabric reset changing PEAK under a commit already received, is answered by a copy that the COMMIT write takes.
 - ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, with the bench run ``peak``; the ECO's sign-off configuration passes ``lock``, ``design``, ``bench`` (12 runs), ``coverage`` and ``mutants``, and ``make peak-mutants`` catches all 15 hand-made mutants of the new logic.
-- The ECO stage through placement: 552 cells added (517 from the patch, 15 tree buffers, 20 hold buffers), none resized, none moved, 24 removed; three new clock gates, each beside a start gate of its branch; every new register on a scan chain; setup +2.7 ps at SS and hold +3.0 ps at FF on release 1.1's wires before routing. Sign-off passes ``placement``, ``size``, ``structure``, ``crossings`` and ``frozen`` on that database.
+- The patch extractor's proof wrote a constant one as a constant zero, so every register on a root clock compared its held value with itself. Fixed, the proof found ``hreadyout`` and ``hresp``, and the extraction took its counterexample and rebuilt them. ``make test-own-checks`` now shows the proof alone failing on a gate changed in ``hreadyout``'s cone.
+- The ECO stage through placement: 553 cells added (516 from the patch, 15 tree buffers, 2 slew buffers, 3 hold buffers and 17 port buffers), none resized, moved or removed; the 36 start cells that the patch leaves without load stay in place. Sign-off passes ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen`` (pins, pin order, outline and placement, with no exception) and ``placement`` on the placed database of ``e042019``, which had no port buffers yet.
+- A route of the changed nets in a scratch design where every kept net is special, in about 27 minutes at eight threads, with no marker in the router's view.
 - A fresh clone of main at ``0046f2d`` built release 1.1 from an empty folder with ``make gds views THREADS=8`` in 2 h 58 min beside other runs, and gave the same 26 files as build A.
 
 Open
 ~~~~
 
-- The detailed route of the changed nets alone, with every other net's wires fixed, left 3,173 markers after its first iteration, and each iteration takes about 40 minutes at four threads. Routing also the 3,308 nets whose M1 or M2 guides cross new cells brought the markers from 8,685 to 1,719 in two iterations at ten threads, but it had not finished after 90 minutes, so the ECO stage's 60-minute target is missed.
-- ``equiv`` and ``rtl`` fail on ``u_ahb.hreadyout`` and ``u_ahb.hresp``: the extractor's random patterns never decode 0x01C, and its ABC proof passed, for a cause not traced.
-- No final database, so no views, clock report, IR drop, power ratios, clock tree power or sign-off on a routed ECO database.
+- The detailed router does not judge corner spacing against special or fixed shapes, so the scratch route leaves corner-spacing and end-of-line markers against kept wires, which ``check_drc`` and the kit's deck find on the merged database. A second round beside the neighbours' fixed wires mended one of 188 markers in its view in 53 minutes. Three forms of the route have now missed a clean result and the 60-minute target.
+- After the route, hold at FF reads -10.4 ps on three new registers and -1.1 ps on one start path, which flavor swaps cannot mend, and setup is met by 0.4 ps after 123 swaps.
+- No signed-off final database, so no views, clock report, IR drop, power ratios or clock tree power of the ECO.
 
 1.1
 ---

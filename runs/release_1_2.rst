@@ -2,8 +2,9 @@ Release 1.2 peak code ECO
 =========================
 
 Release 1.2 adds PEAK and the output-code limit (specification, Output code) as a functional ECO on release 1.1's final database (:doc:`../doc/eco_peak`).
-This record covers the first pass through the ECO stage on a copy of release 1.1's build A, from synthesis of the patched RTL to a routed database.
-The detailed route of the changed nets did not converge, so there is no final ECO database, no views and no sign-off of ``francolin_bic_peak`` yet.
+This record covers two passes through the ECO stage on a copy of release 1.1's build A.
+The first pass reached a placed database whose detailed route did not converge.
+The second found and fixed a fault in the patch extractor's proof, changed the apply step, and routed the changed nets in a scratch design in 27 minutes, but the routed wires break corner spacing against the kept wires, so there is still no signed-off ECO database.
 
 Release 1.1 from an empty folder
 --------------------------------
@@ -72,7 +73,7 @@ Apply and place
     PEAK: cells_added 552, cells_resized 0, cells_removed 24, nets to route 803
 
 These figures are on release 1.1's extracted wires, with the new nets still without wires.
-The picture marks the 552 new cells (red) and the six SRAMs (blue): the AHB slave's registers and read data in the south-west, ``peak_taken`` along the P2 registers under the gain banks, and the apply stage's registers and limit in the south-east.
+The picture marks the 553 new cells of ``7f58fc2``'s apply step (red) and the six SRAMs (blue): the AHB slave's registers and read data in the south-west, ``peak_taken`` along the P2 registers under the gain banks, and the apply stage's registers and limit in the south-east.
 
 .. image:: release_1_2_eco_cells.png
 
@@ -82,7 +83,7 @@ They failed ``equiv`` and ``rtl``::
     fail registers: 2 of 6956 registers' next states differ from the synthesised netlist: u_ahb.hreadyout_reg, u_ahb.hresp_reg
 
 The AHB response registers keep release 1.1's next-state logic: ``hreadyout_reg``'s D is a NAND of ``resp_state[2]`` and release 1.1's transfer-error cone, so a transfer to 0x01C still gets the error timing of an unmapped address.
-The extractor's random patterns never decode 0x01C, and its ABC proof of the same database passed (7,666 points), so the fault lies in the extractor's proof, whose cause was not traced.
+The extractor's random patterns never decode 0x01C, and its ABC proof of the same database passed (7,666 points), so the fault lay in the extractor's proof (second pass, below).
 ``rtl`` also found 15 unmatched registers and ``hrdata[13]`` undecided.
 
 Route
@@ -108,12 +109,135 @@ A second route (``make peak-route THREADS=10``) also took out the wires of the 3
 Iteration 1 left 1,719 markers, and iteration 2 stood at 1,522 at 70% when the session's time for runs ran out (11:13), about 90 minutes after the route began; it is not finished, so no routed ECO database exists.
 The first iteration's markers were M2 and M3 shorts (1,133 and 1,072), M2 end-of-line keep-outs (1,149) and the same 469 M1 spacing markers as the first route, which no routing changes, since no net has M1 wires; so they lie between cell shapes, which the legalization and the fill put back beside the new cells can leave, and that was not traced.
 
+Second pass: the extractor's proof
+----------------------------------
+
+The proof's BLIF writer wrote a constant one, a cover with no off-set cube, as a ``.names`` line without cubes, which BLIF reads as zero.
+Every register on a root clock has the constant one as its enable, so its compared point was its own held value in both netlists, and the proof passed whatever its next state was.
+With the cover written as a full cube, ``flow/eco_patch.py --check`` of the empty patch on the first pass's placed netlist fails::
+
+    eco_patch: check of empty_patch.tcl: proof: Networks are NOT EQUIVALENT. (7666 points, ABC &cec), failing at R:u_ahb.hreadyout_reg
+
+``make peak-patch`` then took the proof's counterexample into its patterns and extracted again (7 patterns taken, 90 s).
+The patch has 68 changed points (63 registers, among them ``hreadyout``, ``hresp``, ``resp_state[0]`` and ``resp_state[2]``, 3 gate enables and 2 outputs), 133 new registers, 516 cells and 194 start nets reused, and its proof passes on 7,666 points.
+``scripts/test_checks.sh eco_patch_proof`` changes the first gate with a twin in ``hreadyout``'s cone of the patched netlist (``tests/cases/eco_patch/make_bad_patched.py``) and runs the check with ``--proof-only``, so that the proof alone judges; it fails at ``R:u_ahb.hreadyout_reg``, as ``make test-own-checks`` expects.
+
+The extractor also takes an input port at the end of its hold buffers now, where the start registers load it, rather than at the port's own buffer.
+
+Second pass: apply
+------------------
+
+Routed, the first form of this pass's apply read setup -80.8 ps and hold -14.1 ps, with 97 slew violations, against +2.7 and +3.0 ps before routing.
+Three causes were found and fixed in ``flow/peak_1_apply.tcl``:
+
+- A new OR5x1 drove 22 loads with a 360 ps slew at SS, since the new nets had no wires in the timing. The new nets' wires are now estimated from placement, and ``repair_design`` runs on the new nets with every start cell and net kept (2 buffers).
+- ``eco_gate_3``'s branch copied the cell of the first buffer level below its sibling gate, which is one of the tree's delay buffers (BUFx2), so ``peak_active`` was clocked 88 ps after ``pix_out_data`` at FF (hold -12.9 ps on the shift path). The copied levels now take the cell of the level that drives the registers.
+- Hold repair stops at start paths that it may not change (3.0 ps), so it never reached the 15 ps that the routed new paths need. A buffer now goes in front of each new register whose hold slack is under 15 ps, where setup has 60 ps to spare.
+
+The start cells that the patch leaves without load (the ties of ``hrdata[15:14]`` and the gates of the replaced next-state logic) now stay in place, so no start cell is removed and ``frozen`` needs no ``except``.
+Sign-off's ``electrical`` check on the routed database of ``e042019`` (below) failed ``port_buffers`` (24 ports meet logic with no buffer): the extractor took ``haddr`` at the port, and PEAK's fields read ``hwdata`` bits that release 1.1 does not read and so does not buffer.
+The extractor now never takes the port itself, and the apply step buffers each input port that new cells load.
+``make peak-patch peak-apply`` at ``7f58fc2`` (0.8 and 1.8 min)::
+
+    PEAK: patch added 516 cells (133 registers), 36 start cells left without load
+    PEAK: new gate eco_gate_1 (ICGx1_ASAP7_75t_R) beside _92379_, 30 registers  under 2 buffer levels
+    PEAK: new gate eco_gate_2 (ICGx1_ASAP7_75t_R) beside _92357_, 30 registers  under 2 buffer levels
+    PEAK: new gate eco_gate_3 (ICGx2_ASAP7_75t_R) beside _92503_, 30 registers  under 2 buffer levels
+    PEAK: hold round 1, 3 buffers put in front of new registers
+    PEAK: 17 input ports that new cells load given a buffer
+    PEAK_APPLY setup 2.2 ps, TNS 0.0 ps at the slow corner; hold 3.0 ps, TNS 0.0 ps at the fast corner
+    PEAK: cells_added 553, cells_resized 0, cells_removed 0, start cells without load 36, nets to route 822
+
+The 553 cells are the patch's 516 (133 SDFHx1, 3 ICG, 380 logic cells), 15 tree buffers (10 BUFx12, 5 BUFx8), 2 BUFx6f from ``repair_design``, 3 BUFx2 hold buffers and 17 BUFx2 port buffers.
+
+``signoff run signoff/francolin_bic_peak.toml -D stage=peak_1_apply --only equiv,rtl,structure,crossings,placement,frozen,size`` on the database of ``e042019`` (536 cells, without the port buffers) passed every item but the pending rows, which now fail because nothing fails under them::
+
+    PASS  size         2 of 2 items passed, 43 s
+    FAIL  equiv        6 of 7 items passed, 110 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:equiv: remove the row
+    FAIL  frozen       4 of 5 items passed, 134 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:frozen: remove the row
+    FAIL  rtl          7 of 8 items passed, 651 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:rtl: remove the row
+
+``structure``, ``crossings`` and ``placement`` read the same; the rows stay, since the final database is not signed off.
+Note that the report before repair read the same figures with and without the estimate (hold -20.9 ps), so how far the estimate reaches the start of each new path was not measured.
+
+Second pass: route
+------------------
+
+The router's cost lies in its workers, which load and check every regular net in their window, fixed wires included.
+``flow/peak_2_scratch.py`` therefore writes a scratch DEF in which every kept net is a special net whose shapes are its wires, so that the router sees them only as obstructions, and the nets to route are the changed ones and the kept ones with an M1, V1 or M2 shape over a new cell grown by one M2 pitch.
+``flow/peak_2_route.tcl`` reads the LEFs and that DEF, routes globally and in detail, and ``flow/peak_2_merge.py`` copies the routed wires into the database, creating the router's block vias where the database lacks them, and fails unless every copied net's routing reads the same in DEF from the route and from the database.
+On a bad copy, with every patch rectangle moved by one unit, it failed: ``FLOW FAIL: 1933 copied wires differ from the route in DEF``.
+On the first form of this pass's apply (836 changed nets and 1,490 kept nets to route, eight threads)::
+
+    [INFO DRT-0199]   Number of violations = 8976.
+    [INFO DRT-0199]   Number of violations = 1907.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    PEAK: 2326 nets routed, 0 routing markers, 0 nets without wires, route took 26.1 min
+
+``drt::check_drc`` on the merged database (``flow/peak_2_check.tcl``, 2.8 min) found 1,693 markers, and on release 1.1's final database 758, which release 1.1's sign-off accepts.
+Of the 1,693, 1,009 are not in release 1.1's list: corner spacing on M3 (551), M2 (181) and M4 (39), end-of-line keep-outs (180) and end-of-line spacing (38), almost all between a routed net and a kept one.
+The router met the same shapes as special nets and reported none of them, so it does not judge corner spacing and end-of-line rules against special shapes.
+Sign-off's ``drc`` on that pass's GDS found ``M3.S.6`` (1,479), ``M2.S.6`` (269) and ``V1.S.3`` (27) among its rules, beside ``V1.M2.EN.2`` (20,500) and the routing check's ``Min_Area``, which came from the swap stage saving its database after extraction, which drops the wires' patches; extraction now runs in a session of its own (``flow/peak_3_extract.tcl``).
+
+A second round was tried on that route: the 27,852 kept nets with a shape within 0.1 um of the routed wires stayed regular nets with fixed wires, the rest special, and the 2,326 nets were routed again in the first round's guides.
+The router then saw 188 markers after its first iteration and 187 after its second, with no corner spacing among them, and the routed wires changed by 1 um of 51,447; it took 53 minutes, and ``check_drc`` on its merged database ran out of memory (39.5 GB).
+So the router does not judge corner spacing against fixed wires either, and the round was not kept.
+
+On the apply database of ``e042019`` (536 cells, without the port buffers), ``make peak-route THREADS=8`` (the scratch step, the route, the copy and the check)::
+
+    PEAK: 805 changed nets and 1424 kept nets with M1 or M2 shapes over new cells to route, 59122 nets special
+    PEAK: 2229 nets routed, 0 routing markers, 0 nets without wires, route took 22.6 min
+    PEAK: the routing of 2229 nets reads the same in DEF from the route and from the database
+    PEAK: copied the wires of 2205 nets into build/eco/flow/peak_2_route.odb
+    PEAK: 1579 routing markers on peak_2_route, checks took 3.0 min
+
+The 24 nets without wires are the outputs of start cells left without load, which have one pin.
+Against release 1.1's 758 markers, 891 are new: corner spacing 735 (M3 503, M2 187, M4 43), end-of-line keep-outs 114, end-of-line spacing 27, metal spacing 11, minimum width 3 and one short; 70 of release 1.1's markers are gone with the wires routed again.
+So ``nets_rerouted`` is 2,229 of the 61,353 nets.
+
+``make peak-final peak-gds`` followed, and ``signoff run signoff/francolin_bic_peak.toml --only drc,routing,slack,electrical,placement,frozen`` on that final database (the route to the GDS took 31.9 minutes) found, besides the pending rows::
+
+    OPEN  electrical   12 of 13 items passed, 120 s
+            fail port_buffers: 24 ports meet logic with no buffer or pad between: haddr[0], haddr[10], haddr[11], haddr[1], haddr[2] and 19 more
+    OPEN  slack        30 of 36 items passed, 121 s
+            fail hold/func/FF: -0.010407 ns (at least 0), u_ahb.range[30][3]_reg/QN to u_ahb.peak_commit[17]_reg/SI; 4 of 12661 endpoints miss, by 0.02229 ns in all
+    OPEN  drc          3 of 7 items passed, 337 s
+            fail rule/M2.S.6: 97 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 257 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+            fail rule/M4.S.2: 16 of 'Min. horizontal spacing between M4 : 40nm' ...
+            fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' ...
+    OPEN  routing      4 of 20 items passed, 412 s
+            fail rules/Corner_Spacing/M3: 499 ...
+
+The deck ran on 59 of the die's 294 windows, so the GDS holds more than these.
+With extraction in its own session the wires kept their patches, and ``V1.M2.EN.2`` and the minimum-area markers were gone.
+Setup met at every corner (0.36 ps at the worst).
+
+Second pass: timing after the route
+-----------------------------------
+
+``make peak-swap`` (``flow/peak_3_extract.tcl``, then ``flow/peak_3_swap.tcl``) on that route::
+
+    PEAK_ROUTED setup -48.3 ps, TNS -283.9 ps at the slow corner; hold -10.4 ps, TNS -22.3 ps at the fast corner
+    PEAK_ROUTED slew 43, capacitance 0, fanout 0 violations
+    PEAK: slew round 1, 1 drivers swapped to a faster flavor
+    PEAK: round 1, 13 setup misses, worst 0.4 ps, 122 cells swapped to a faster flavor
+    PEAK: 123 cells on a faster flavor; setup 0.4 ps at the slow corner, hold -10.4 ps at the fast corner
+    PEAK_SWAP slew 0, capacitance 0, fanout 0 violations
+
+The setup misses are the AHB read paths from ``haddr`` into ``hrdata``, which the PEAK read term lengthens by one gate, and the swaps meet them with 0.4 ps to spare, short of the 5 ps that the stage aims for.
+Hold still fails on three new registers (``peak_commit[17]`` from ``range[30][3]`` at -10.4 ps, ``peak[10]`` and ``peak[0]`` from ``fab_in_reset`` at -5.6 and -5.1 ps) and on one start path (``p1_guide[3]`` to ``p2_guide[3]``, -1.1 ps), which a flavor swap cannot mend; each needs a hold buffer and another route of its net.
+So 123 start and new cells change flavor (``cells_resized``).
+
 Not done or not met
 -------------------
 
-- No final ECO database: no extraction, flavor swaps, fill, GDS, views, clock report, power ratios, IR drop or sign-off of ``francolin_bic_peak`` on a routed database.
-- The ECO stage's 60-minute target is missed: the route alone ran past 80 minutes without converging.
-- ``equiv`` and ``rtl`` fail on ``hreadyout`` and ``hresp`` (above).
-- 24 start cells are removed (listed in ``frozen.except`` with their reason), against the target of none.
-- 552 cells added, within the 600 of the target.
+- Hold at FF reads -10.4 ps after the route (above), so the ECO's timing target is not met either.
+- The route leaves corner-spacing and end-of-line markers against kept wires (above). Three forms have now missed a clean route: the changed nets with every other net fixed, the same with the nets whose guides cross new cells, and the scratch design with every kept net special. The next form to try is a detailed route of the whole block from the merged wires, where every net is regular and routable.
+- No signed-off final ECO database: no views, clock report, power ratios, IR drop or clock tree power of the ECO, and the ECO's sign-off ran only on the placed database and on the first form's GDS.
+- From release 1.1's final database to the ECO's GDS took about 36 minutes at eight threads (patch 1.5, apply 2.5, ``make peak-route peak-swap peak-final peak-gds`` 31.9), within the 60-minute target, but the result is not clean and the views were not written.
 - The clock tree's idle power with the three new gates and 15 buffers was not measured.

@@ -71,3 +71,9 @@ release_1_1_c,2026-12-28,0046f2d,views,60311,7996.2,2.7,0.0,3.0,,0,fresh clone f
 release_1_2_patch,2026-12-28,f4bbf44,eco patch,,,,,,,,66 changed points and 133 new registers; 517 cells added and 24 removed; extractor's ABC proof equivalent (7666 points)
 release_1_2_apply,2026-12-28,f4bbf44,eco placement,60839,8078.4,2.7,0.0,3.0,,,552 cells added (20 hold buffers and 15 tree buffers among them); release 1.1 wires with new nets unwired; sign-off equiv fails on hreadyout and hresp
 release_1_2_route_1,2026-12-28,f4bbf44,eco route,60839,8078.4,,,,,3173,803 changed nets routed with every other net fixed; 3173 markers after iteration 0 (40 min at 4 threads); stopped in iteration 1 at 2739
+release_1_2_patch_2,2026-12-28,e042019,eco patch,,,,,,,,68 changed points (hreadyout and hresp found by the fixed proof) and 133 new registers; 516 cells; proof equivalent (7666 points)
+release_1_2_apply_2,2026-12-28,e042019,eco placement,60847,8080.2,-3.7,-3.7,3.0,,,536 cells added and none removed (40 start cells left without load kept); new nets estimated; sign-off equiv rtl structure crossings frozen placement size pass
+release_1_2_route_3,2026-12-28,e042019,eco route,60847,8080.2,-48.3,-283.9,-10.4,,891,scratch design with every kept net special; 2229 nets routed in 22.6 min at 8 threads with no marker in the router's view; check_drc 1579 markers of which 891 not in release 1.1's 758 (735 corner spacing)
+release_1_2_swap_3,2026-12-28,e042019,eco final,60847,8080.2,0.4,0.0,-10.4,,891,123 flavor swaps; slew 0; hold misses on peak_commit[17] peak[10] peak[0] and p2_guide[3]; route to GDS 31.9 min
+release_1_2_final_3,2026-12-28,e042019,eco sign-off,60847,8080.2,0.4,0.0,-10.4,,,signoff --only drc routing slack electrical placement frozen: drc M2.S.6 97 M3.S.6 257 M4.S.2 16 M5.S.2 2 on 59 of 294 windows; hold -10.4 ps FF on 4 endpoints; port_buffers 24 ports
+release_1_2_apply_3,2026-12-28,7f58fc2,eco placement,60864,8081.4,2.2,0.0,3.0,,,553 cells added (17 port buffers) and none removed; no new logic cell loads an input port

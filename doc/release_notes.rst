@@ -22,14 +22,14 @@ Done so far
 - ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, with the bench run ``peak``; the ECO's sign-off configuration passes ``lock``, ``design``, ``bench`` (12 runs), ``coverage`` and ``mutants``, and ``make peak-mutants`` catches all 15 hand-made mutants of the new logic.
 - The patch extractor's proof wrote a constant one as a constant zero, so every register on a root clock compared its held value with itself. Fixed, the proof found ``hreadyout`` and ``hresp``, and the extraction took its counterexample and rebuilt them. ``make test-own-checks`` now shows the proof alone failing on a gate changed in ``hreadyout``'s cone.
 - The ECO stage through placement: 553 cells added (516 from the patch, 15 tree buffers, 2 slew buffers, 3 hold buffers and 17 port buffers), none resized, moved or removed; the 36 start cells that the patch leaves without load stay in place. Sign-off passes ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen`` (pins, pin order, outline and placement, with no exception) and ``placement`` on the placed database of ``e042019``, which had no port buffers yet.
-- A route of the changed nets in a scratch design where every kept net is special, in about 27 minutes at eight threads, with no marker in the router's view.
+- A route of the changed nets in a scratch design where every kept net is special, in 19.5 minutes at eight threads, with no marker in the router's view; from release 1.1's final database to the ECO's GDS took 31.3 minutes.
 - A fresh clone of main at ``0046f2d`` built release 1.1 from an empty folder with ``make gds views THREADS=8`` in 2 h 58 min beside other runs, and gave the same 26 files as build A.
 
 Open
 ~~~~
 
 - The detailed router does not judge corner spacing against special or fixed shapes, so the scratch route leaves corner-spacing and end-of-line markers against kept wires, which ``check_drc`` and the kit's deck find on the merged database. A second round beside the neighbours' fixed wires mended one of 188 markers in its view in 53 minutes. Three forms of the route have now missed a clean result and the 60-minute target.
-- After the route, hold at FF reads -10.4 ps on three new registers and -1.1 ps on one start path, which flavor swaps cannot mend, and setup is met by 0.4 ps after 123 swaps.
+- After the route, hold reads -20.5 ps at FF in the flow and -24.9 ps at SS in sign-off on a new register's shift input, and down to -2.8 ps on two start paths, which flavor swaps cannot mend; setup is met by 0.7 ps after 114 swaps, and the electrical check passes (``7f58fc2``).
 - No signed-off final database, so no views, clock report, IR drop, power ratios or clock tree power of the ECO.
 
 1.1

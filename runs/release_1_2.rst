@@ -217,6 +217,30 @@ The deck ran on 59 of the die's 294 windows, so the GDS holds more than these.
 With extraction in its own session the wires kept their patches, and ``V1.M2.EN.2`` and the minimum-area markers were gone.
 Setup met at every corner (0.36 ps at the worst).
 
+At ``7f58fc2`` (553 cells, with the port buffers), ``make peak-route peak-swap peak-final peak-gds THREADS=8`` took 28.7 minutes, 31.3 with the patch and apply steps before it::
+
+    PEAK: 822 changed nets and 1440 kept nets with M1 or M2 shapes over new cells to route, 59106 nets special
+    PEAK: 2262 nets routed, 0 routing markers, 0 nets without wires, route took 19.5 min
+    PEAK: 1586 routing markers on peak_2_route, checks took 2.8 min
+    PEAK_ROUTED setup -23.7 ps, TNS -94.6 ps at the slow corner; hold -20.5 ps, TNS -40.2 ps at the fast corner
+    PEAK: 114 cells on a faster flavor; setup 0.7 ps at the slow corner, hold -20.5 ps at the fast corner
+    FINISH hold -20.5 ps, TNS -40.2 ps at the fast corner
+
+Of the 1,586 markers, 902 are not in release 1.1's list (corner spacing 712, end-of-line keep-outs 141, end-of-line spacing 32, metal spacing 13, minimum width 4).
+Hold fails on ``peak_commit[17]``'s shift input from ``range[30][3]`` (-20.5 ps), ``peak[0]`` and ``peak[10]`` from ``fab_in_reset`` (-6.3 and -4.8 ps), ``peak[29]`` (-1.4 ps) and two start paths (``p2_guide[3]`` -2.8 ps, ``p3_range_index[4]`` -2.2 ps).
+``signoff run signoff/francolin_bic_peak.toml --only drc,slack,electrical`` on that final database passed ``electrical`` (13 of 14 items, the 14th being its pending row, now removed), so the port buffers answer ``port_buffers``, and found::
+
+    OPEN  slack        30 of 36 items passed, 114 s
+            fail hold/func/SS: -0.024892 ns (at least 0), u_ahb.range[30][3]_reg/QN to u_ahb.peak_commit[17]_reg/SI; 1 of 12661 endpoints miss
+            fail hold/func/FF: -0.020546 ns (at least 0), u_ahb.range[30][3]_reg/QN to u_ahb.peak_commit[17]_reg/SI; 8 of 12661 endpoints miss, by 0.04019 ns in all
+    OPEN  drc          3 of 7 items passed, 255 s
+            fail rule/M2.S.6: 98 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 273 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+            fail rule/M4.S.2: 24 of 'Min. horizontal spacing between M4 : 40nm' ...
+            fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' ...
+
+Setup met with 0.69 ps to spare; ``routing`` was not run on this database.
+
 Second pass: timing after the route
 -----------------------------------
 
@@ -236,8 +260,8 @@ So 123 start and new cells change flavor (``cells_resized``).
 Not done or not met
 -------------------
 
-- Hold at FF reads -10.4 ps after the route (above), so the ECO's timing target is not met either.
+- Hold at FF reads -10.4 ps after the route at ``e042019`` and -20.5 ps at ``7f58fc2`` (above): the apply step's estimate still misses the routed new paths by up to 20 ps, so the ECO's timing target is not met either.
 - The route leaves corner-spacing and end-of-line markers against kept wires (above). Three forms have now missed a clean route: the changed nets with every other net fixed, the same with the nets whose guides cross new cells, and the scratch design with every kept net special. The next form to try is a detailed route of the whole block from the merged wires, where every net is regular and routable.
 - No signed-off final ECO database: no views, clock report, power ratios, IR drop or clock tree power of the ECO, and the ECO's sign-off ran only on the placed database and on the first form's GDS.
-- From release 1.1's final database to the ECO's GDS took about 36 minutes at eight threads (patch 1.5, apply 2.5, ``make peak-route peak-swap peak-final peak-gds`` 31.9), within the 60-minute target, but the result is not clean and the views were not written.
+- From release 1.1's final database to the ECO's GDS took 31.3 minutes at eight threads at ``7f58fc2`` (patch 0.8, apply 1.8, ``make peak-route peak-swap peak-final peak-gds`` 28.7), within the 60-minute target, but the result is not clean and the views were not written.
 - The clock tree's idle power with the three new gates and 15 buffers was not measured.

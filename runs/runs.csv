@@ -77,3 +77,5 @@ release_1_2_route_3,2026-12-28,e042019,eco route,60847,8080.2,-48.3,-283.9,-10.4
 release_1_2_swap_3,2026-12-28,e042019,eco final,60847,8080.2,0.4,0.0,-10.4,,891,123 flavor swaps; slew 0; hold misses on peak_commit[17] peak[10] peak[0] and p2_guide[3]; route to GDS 31.9 min
 release_1_2_final_3,2026-12-28,e042019,eco sign-off,60847,8080.2,0.4,0.0,-10.4,,,signoff --only drc routing slack electrical placement frozen: drc M2.S.6 97 M3.S.6 257 M4.S.2 16 M5.S.2 2 on 59 of 294 windows; hold -10.4 ps FF on 4 endpoints; port_buffers 24 ports
 release_1_2_apply_3,2026-12-28,7f58fc2,eco placement,60864,8081.4,2.2,0.0,3.0,,,553 cells added (17 port buffers) and none removed; no new logic cell loads an input port
+release_1_2_final_4,2026-12-28,7f58fc2,eco final,60864,8081.4,0.7,0.0,-20.5,,902,route 2262 nets in 19.5 min; check_drc 1586 markers of which 902 not in release 1.1's (712 corner spacing); 114 flavor swaps; release 1.1 final to GDS 31.3 min
+release_1_2_final_4_signoff,2026-12-28,7f58fc2,eco sign-off,60864,8081.4,0.7,0.0,-24.9,,,signoff --only drc slack electrical: electrical passes; hold -24.9 ps SS -20.5 ps FF on peak_commit[17] SI; drc M2.S.6 98 M3.S.6 273 M4.S.2 24 M5.S.2 4 on 59 of 294 windows

@@ -57,7 +57,7 @@ All results are from release 1.1's build A, recorded by `make signoff RECORD=1` 
 ## Known limitations
 
 - Release 1.2's route of its changed nets in a scratch design, where the kept nets are special, leaves corner-spacing markers against the kept wires, which the detailed router does not judge there, so release 1.2 has no signed-off database or views (run records, Release 1.2 peak code ECO).
-- Release 1.2's routed database misses hold at FF by up to 10.4 ps on new registers and by 1.1 ps on one start path (run records, Release 1.2 peak code ECO).
+- Release 1.2's routed database misses hold by up to 24.9 ps in sign-off on a new register's shift input and by up to 2.8 ps on two start paths in the flow (run records, Release 1.2 peak code ECO).
 - Release 1.2 keeps 36 start cells that its patch leaves without load, and adds 553 cells against the 600 of its target (run records, Release 1.2 peak code ECO).
 - Setup at SS has 2.7 ps to spare and hold at FF 3.0 ps, and the ECO's gate step that closed the last setup miss has met one case so far (release notes, 1.1).
 - The clock tree meets its idle power target by 4.4 uW, so any change to the tree must be measured again (release notes, 1.1).

@@ -519,12 +519,15 @@ $(ECO_BUILD)/peak_2_route.odb: $(ECO_STAMPS)/route.hash
 	@grep -h '^PEAK' $(ECO_BUILD)/peak_2_scratch.log $(ECO_BUILD)/peak_2_route.log $(ECO_BUILD)/peak_2_merge.log \
 	  $(ECO_BUILD)/peak_2_check.log
 
-$(ECO_STAMPS)/repair.hash: $(ECO_BUILD)/peak_2_route.odb flow/peak_2_repair.sh flow/peak_2_repair.py \
-  flow/peak_2_repair_route.tcl flow/peak_2_merge.py flow/peak_2_check.tcl $(COMMON) FORCE
-	$(call content_stamp,$(OPENROAD) -version; cat $(ECO_BUILD)/peak_2_nets.txt $(ECO_BUILD)/peak_2_route_check_drc.rpt)
+# The repair rounds' neighbour distances in um, one word a round
+PEAK_NEAR_UMS ?= 0.4 0.4 2.0
+
+$(ECO_STAMPS)/repair.hash: $(ECO_BUILD)/peak_2_route.odb $(BUILD)/final.odb flow/peak_2_repair.sh flow/peak_2_repair.py \
+  flow/peak_2_count.py flow/peak_2_repair_route.tcl flow/peak_2_merge.py flow/peak_2_check.tcl $(COMMON) FORCE
+	$(call content_stamp,$(OPENROAD) -version; echo $(PEAK_NEAR_UMS); cat $(ECO_BUILD)/peak_2_nets.txt $(ECO_BUILD)/peak_2_route_check_drc.rpt)
 
 $(ECO_BUILD)/peak_2_repaired.odb: $(ECO_STAMPS)/repair.hash
-	$(ECO_RUN) OPENROAD=$(OPENROAD) flow/peak_2_repair.sh
+	$(ECO_RUN) OPENROAD=$(OPENROAD) NEAR_UMS="$(PEAK_NEAR_UMS)" flow/peak_2_repair.sh
 
 $(ECO_STAMPS)/swap.hash: $(ECO_BUILD)/peak_2_repaired.odb flow/peak_3_extract.tcl flow/peak_3_swap.tcl flow/clock_align.tcl \
   $(LATE) $(SDC) FORCE

@@ -224,6 +224,7 @@ foreach name $new_insts {
 }
 
 set clock_leaf {}
+set leaf_joins {}
 foreach name $new_flops {
   if {![dict exists $clock_of $name]} { fail "new register $name has no clock in the patch" }
   if {[dict get $clock_of $name] in $new_gates} continue
@@ -241,8 +242,7 @@ foreach name $new_flops {
     }
   }
   if {$best eq ""} { fail "clock [dict get $clock_of $name] of $name has no leaf net" }
-  [$inst findITerm CLK] connect $best
-  dict set clock_leaf $name [$best getName]
+  dict lappend leaf_joins [$best getName] $name
 
   # Place it between its logic and the registers on its leaf
   set sx 0.0
@@ -302,6 +302,15 @@ proc centre_of {insts} {
     set y [expr {$y + $cy}]
   }
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Sort cells by row, then from west to east
+proc by_location {insts} {
+  return [lsort -command {apply {{a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
+  }}} $insts]
 }
 
 # Return the gates that clock the start registers loaded from the given registers through new cells,
@@ -397,11 +406,7 @@ foreach gate_name $new_gates {
     [$buffer findITerm Y] connect $net
     place_at $buffer $group_centre
   }
-  set flops [lsort -command {apply {{a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
-  }}} $flops]
+  set flops [by_location $flops]
   for {set first 0} {$first < [llength $flops]} {incr first 8} {
     set group [lrange $flops $first [expr {$first + 7}]]
     set leaf $net
@@ -422,6 +427,51 @@ foreach gate_name $new_gates {
   puts "PEAK: new gate $gate_name ([[$gate getMaster] getName]) beside [$sibling getName], [llength $flops] registers \
     under $depth buffer levels"
 }
+# A start leaf takes at most four new registers. All thirty of peak_taken chose one leaf, whose eight
+# start registers then had 38 loads over 40 um, and eight pins broke the clock-pin slew limit at TT
+# (65.1 ps against 60) after the route. Beyond four, the leaf's new registers get twin leaf buffers
+# instead: the leaf driver's cell on the leaf driver's input net, one for each eight registers, placed
+# at their centre, so that they arrive as the leaf's start registers do.
+set leaf_cap 4
+set twin_cells 0
+foreach leaf_name [lsort [dict keys $leaf_joins]] {
+  set names [dict get $leaf_joins $leaf_name]
+  set leaf [$block findNet $leaf_name]
+  if {[llength $names] <= $leaf_cap} {
+    foreach name $names {
+      [[find_inst $name] findITerm CLK] connect $leaf
+      dict set clock_leaf $name $leaf_name
+    }
+    continue
+  }
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    fail "leaf $leaf_name takes [llength $names] new registers and has no buffer to copy"
+  }
+  set parent [[$driver findITerm A] getNet]
+  set flops [by_location [lmap name $names {find_inst $name}]]
+  for {set first 0} {$first < [llength $flops]} {incr first 8} {
+    set group [lrange $flops $first [expr {$first + 7}]]
+    set twin [odb::dbInst_create $block [$driver getMaster] eco_leaf_$twin_cells]
+    lappend new_insts [$twin getName]
+    [$twin findITerm A] connect $parent
+    set twin_net [odb::dbNet_create $block eco_leaf_net_$twin_cells]
+    [$twin findITerm Y] connect $twin_net
+    place_at $twin [centre_of $group]
+    incr twin_cells
+    incr tree_cells
+    foreach flop $group {
+      [$flop findITerm CLK] connect $twin_net
+      dict set clock_leaf [$flop getName] [$twin_net getName]
+    }
+  }
+  puts "PEAK: [llength $names] new registers of leaf $leaf_name on [expr {([llength $flops] + 7) / 8}] twin leaf buffers\
+    ([[$driver getMaster] getName]) beside [$driver getName]"
+}
+
 puts "PEAK: [dict size $clock_leaf] new registers on [llength [lsort -unique [dict values $clock_leaf]]] clock leaf nets, \
   $tree_cells new tree buffers"
 

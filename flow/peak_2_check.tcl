@@ -5,7 +5,12 @@ source [file join [file dirname [info script]] common.tcl]
 set check_start [clock seconds]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "peak_2_route"}]
 read_views
-read_db $build/$stage.odb
+if {$stage eq "start"} {
+  # Release 1.1's final database, whose markers the route's are compared with
+  read_db $::env(ECO_START_DIR)/final.odb
+} else {
+  read_db $build/$stage.odb
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Check the whole block's routing, since the route saw the kept wires only as obstructions

@@ -8,9 +8,9 @@
 # iterations. The scratch design is a DEF with a guide file, since the router crashed on writing back
 # into a database read whole (endFR, signal 11).
 #
-# Environment: BUILD_DIR, REPAIR_ROUND (1, 2, ...). Reads the round's input database, its check_drc
-# report and the list of nets that the ECO has routed so far; writes peak_2_repair<R>.def, .guide and
-# _nets.txt.
+# Environment: BUILD_DIR, REPAIR_ROUND (1, 2, ...), NEAR_UM (the neighbours' distance in um). Reads the
+# round's input database, its check_drc report, release 1.1's (start_check_drc.rpt) and the list of nets
+# that the ECO has routed so far; writes peak_2_repair<R>.def, .guide and _nets.txt.
 
 import os
 import re
@@ -47,19 +47,29 @@ for name in ["peak_2_nets.txt"] + [f"peak_2_repair{r}_nets.txt" for r in range(1
     with open(os.path.join(build, name)) as stream:
         routed.update(line.strip().replace("\\", "") for line in stream if line.strip())
 
-# The markers that touch them
+
+def read_markers(report):
+    if not os.path.exists(report):
+        fail(f"{report} is missing")
+    with open(report) as stream:
+        text = stream.read()
+    found = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)\n", text)
+    if len(found) != len(re.findall(r"violation type:", text)):
+        fail(f"{report}: {len(re.findall(r'violation type:', text)) - len(found)} markers not parsed")
+    return found
+
+
+# The markers that touch them and that release 1.1's final database does not have (by kind and box):
+# those passed its sign-off, so a round leaves them and their nets alone
+start = {(kind, bbox) for kind, _, bbox in read_markers(os.path.join(build, "start_check_drc.rpt"))}
 report = os.path.join(build, f"{source}_check_drc.rpt")
-with open(report) as stream:
-    text = stream.read()
-entries = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)\n", text)
-if len(entries) != len(re.findall(r"violation type:", text)):
-    fail(f"{report}: {len(re.findall(r'violation type:', text)) - len(entries)} markers not parsed")
+entries = read_markers(report)
 repair = set()
 markers = 0
 boxes = []
 for kind, sources, bbox in entries:
     nets = [item[4:].replace("\\", "") for item in sources.split() if item.startswith("net:")]
-    if any(net in routed for net in nets):
+    if (kind, bbox) not in start and any(net in routed for net in nets):
         markers += 1
         repair.update(net for net in nets if net not in ("VDD", "VSS"))
         match = re.fullmatch(r"\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)", bbox.strip())
@@ -77,10 +87,11 @@ if missing:
     fail(f"{len(missing)} marker nets are not in the database, such as {', '.join(missing[:5])}")
 repair_nets = {by_plain[name].getName() for name in repair}
 
-# Keep routed too every net with a wire on a marker's layer within 0.4 um of the marker, since the router
-# repairs a marker by routing again in a window around it, and against a neighbour left special it
-# cannot see corner spacing: a round without them left 276 of its 955 markers' kind behind.
-near = int(0.4 * dbu)
+# Keep routed too every net with a wire on a marker's layer within NEAR_UM of the marker, since the
+# router repairs a marker by routing again in a window around it, and against a neighbour left special
+# it cannot see corner spacing: a round without them left 276 of its 955 markers' kind behind.
+near_um = float(os.environ["NEAR_UM"])
+near = int(near_um * dbu)
 marker_bins = {}
 for layer, x0, y0, x1, y1 in boxes:
     box = (int(x0 * dbu) - near, int(y0 * dbu) - near, int(x1 * dbu) + near, int(y1 * dbu) + near)
@@ -162,6 +173,7 @@ if repair_nets:
     odb.write_def(block, f"{prefix}.def")
 with open(f"{prefix}_nets.txt", "w") as stream:
     stream.write("".join(f"{name}\n" for name in sorted(repair_nets)))
-print(f"PEAK: repair round {round_number}: {markers} of {len(entries)} markers on {source} touch the ECO's nets; "
-      f"{len(repair_nets)} nets kept routed ({neighbours} of them neighbours within 0.4 um of a marker) with {guides} "
+print(f"PEAK: repair round {round_number}: {markers} of {len(entries)} markers on {source} touch the ECO's nets "
+      f"and are not release 1.1's; "
+      f"{len(repair_nets)} nets kept routed ({neighbours} of them neighbours within {near_um} um of a marker) with {guides} "
       f"guides, {special} nets special")

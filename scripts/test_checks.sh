@@ -184,6 +184,24 @@ else
   failures=$((failures + 1))
 fi
 
+# The count of the peak code ECO's route markers: the good report counts two, and a marker without its
+# source line stops it
+cases=$project/tests/cases/peak_2_count
+if ! wanted peak_2_count; then
+  :
+elif echo "TEST: peak_2_count good input" && [ "$(python3 "$project/flow/peak_2_count.py" "$cases" peak_2_repair1 1 \
+    2> "$work/peak_2_count_good.log")" = 2 ]; then
+  mkdir -p "$work/peak_2_count_bad"
+  cp "$cases"/*.txt "$cases/start_check_drc.rpt" "$work/peak_2_count_bad/"
+  sed '5d' "$cases/peak_2_repair1_check_drc.rpt" > "$work/peak_2_count_bad/peak_2_repair1_check_drc.rpt"
+  expect_failure peak_2_count '^FLOW FAIL: .*peak_2_repair1_check_drc.rpt: 1 markers not parsed' \
+    python3 "$project/flow/peak_2_count.py" "$work/peak_2_count_bad" peak_2_repair1 1
+else
+  cat "$work/peak_2_count_good.log"
+  echo "TEST FAIL: peak_2_count did not count its good input as written"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -gt 0 ]; then
   echo "TEST FAIL: $failures checks missed their bad input"
   exit 1

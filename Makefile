@@ -21,14 +21,17 @@ endif
 
 STAMPS := $(BUILD)/stamps
 
-# Peak code ECO folders (rules at the end)
+# Peak code ECO folders (rules at the end). ECO_START is release 1.1's build folder, which the ECO starts
+# from; a sub-make that sets BUILD to the ECO's hand-off folder passes it on, or it would build release
+# 1.1 again in that folder.
+ECO_START ?= $(BUILD)
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_BUILD := $(ECO_DIR)/flow
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RUN = DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_BUILD) ECO_START_DIR=$(BUILD) ECO_PATCH=$(ECO_BUILD)/peak_patch.tcl
+ECO_RUN = DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_BUILD) ECO_START_DIR=$(ECO_START) ECO_PATCH=$(ECO_BUILD)/peak_patch.tcl
 ECO_LIBERTY = $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -416,7 +419,7 @@ PEAK_CHECK_VARS = DESIGN=$(ECO_DESIGN) CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPE
 peak-own-checks:
 	@failed=""; \
 	$(MAKE) -k own-checks scan-shift power-ratios dead-tree $(PEAK_CHECK_VARS) || failed="$$failed own-checks"; \
-	$(MAKE) -k check-lef port-timing BUILD=$(ECO_HAND_OFF) FINAL=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) || failed="$$failed views"; \
+	$(MAKE) -k check-lef port-timing BUILD=$(ECO_HAND_OFF) FINAL=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) ECO_START=$(ECO_START) || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "PEAK CHECKS FAIL:$$failed"; exit 1; fi
 
 peak-clock-report:
@@ -488,15 +491,15 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.hash
 	  || { tail -20 $(ECO_BUILD)/1_synth.log; exit 1; }
 	@grep -h 'cells$$' $(ECO_BUILD)/1_synth_stat.txt | tail -1
 
-$(ECO_STAMPS)/patch.hash: $(BUILD)/final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py FORCE
+$(ECO_STAMPS)/patch.hash: $(ECO_START)/final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py FORCE
 	$(call content_stamp,python3 --version)
 
 $(ECO_BUILD)/peak_patch.tcl: $(ECO_STAMPS)/patch.hash
-	python3 flow/eco_patch.py --start $(BUILD)/final.v --patched $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
+	python3 flow/eco_patch.py --start $(ECO_START)/final.v --patched $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
 	  --out $@ --report $(ECO_BUILD)/peak_patch.rpt > $(ECO_BUILD)/peak_patch.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_patch.log; exit 1; }
 	@tail -5 $(ECO_BUILD)/peak_patch.log
 
-$(ECO_STAMPS)/apply.hash: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(ECO_BUILD)/peak_patch.tcl \
+$(ECO_STAMPS)/apply.hash: $(ECO_START)/final.odb $(ECO_START)/final_slow.spef $(ECO_START)/final_fast.spef $(ECO_BUILD)/peak_patch.tcl \
   flow/peak_1_apply.tcl flow/spef_merge.py flow/scan.tcl $(LATE) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 
@@ -522,7 +525,7 @@ $(ECO_BUILD)/peak_2_route.odb: $(ECO_STAMPS)/route.hash
 # The repair rounds' neighbour distances in um, one word a round
 PEAK_NEAR_UMS ?= 0.4 0.4 2.0
 
-$(ECO_STAMPS)/repair.hash: $(ECO_BUILD)/peak_2_route.odb $(BUILD)/final.odb flow/peak_2_repair.sh flow/peak_2_repair.py \
+$(ECO_STAMPS)/repair.hash: $(ECO_BUILD)/peak_2_route.odb $(ECO_START)/final.odb flow/peak_2_repair.sh flow/peak_2_repair.py \
   flow/peak_2_count.py flow/peak_2_repair_route.tcl flow/peak_2_merge.py flow/peak_2_check.tcl $(COMMON) FORCE
 	$(call content_stamp,$(OPENROAD) -version; echo $(PEAK_NEAR_UMS); cat $(ECO_BUILD)/peak_2_nets.txt $(ECO_BUILD)/peak_2_route_check_drc.rpt)
 
@@ -570,7 +573,7 @@ ECO_HAND_OFF := $(ECO_DIR)/hand-off
 ECO_VIEWS := $(ECO_HAND_OFF)/views
 
 peak-views: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb
-	$(MAKE) views BUILD=$(ECO_HAND_OFF) FINAL=$(ECO_BUILD) DESIGN=$(ECO_DESIGN)
+	$(MAKE) views BUILD=$(ECO_HAND_OFF) FINAL=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) ECO_START=$(ECO_START)
 
 peak: peak-gds peak-views
 

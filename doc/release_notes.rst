@@ -31,7 +31,8 @@ Open
 ~~~~
 
 - The detailed router does not judge corner spacing and end-of-line rules against special shapes. After the scratch route ``check_drc`` finds 954 markers beyond release 1.1's; four repair rounds took them to 165 (144 after the third), each round mending most of what it read and putting new markers beside kept wires that it held special. Five forms of the route have now missed a clean result, and the stage takes about 2 h 30 min against the 60-minute target.
-- Timing is met after the route and swaps (sign-off: setup +1.7 ps at SS, hold +3.4 ps at FF, electrical passes), but eight new registers have 65.1 ps of clock-pin slew at TT against 60 ps.
+- Timing is met after the route and swaps (sign-off at ``9183417``: setup +1.7 ps at SS, hold +3.4 ps at FF, electrical passes), but eight new registers had 65.1 ps of clock-pin slew at TT against 60 ps. At ``08781a5`` twin leaf buffers carry them (595 cells added), and the flow reads setup +6.3 ps and hold +4.0 ps after the swaps; sign-off was not run on that database.
+- At ``08781a5`` the repair rounds skip release 1.1's markers and widen to 2 um in the third round: 937, 284, 258, 176 markers beyond release 1.1's, in about 3 h, so the best figure stays 144 (``9183417``).
 - No signed-off final database, so no views, clock report, IR drop, power ratios or clock tree power of the ECO.
 
 1.1

@@ -74,7 +74,7 @@ Apply and place
     PEAK: cells_added 552, cells_resized 0, cells_removed 24, nets to route 803
 
 These figures are on release 1.1's extracted wires, with the new nets still without wires.
-The picture marks the 553 new cells of ``7f58fc2``'s apply step (red) and the six SRAMs (blue): the AHB slave's registers and read data in the south-west, ``peak_taken`` along the P2 registers under the gain banks, and the apply stage's registers and limit in the south-east.
+The picture marks the 595 new cells of ``08781a5``'s apply step (red; drawn by ``scripts/eco_picture.tcl`` and ``scripts/eco_picture.py``) and the six SRAMs (blue): the AHB slave's registers and read data in the south-west, ``peak_taken`` along the P2 registers under the gain banks, and the apply stage's registers and limit in the south-east.
 
 .. image:: release_1_2_eco_cells.png
 
@@ -346,10 +346,33 @@ The clock-pin slew at TT is 65.1 ps on eight new registers of ``peak_taken`` aga
 
 So each round mends most of the markers that it reads but puts new ones beside kept wires that it held as special, and the count falls by less each round: it does not converge within the stage's time.
 
+
+Fourth pass
+-----------
+
+At ``08781a5`` the apply step hangs new registers beyond four on a start leaf on twin leaf buffers: the 30 ``peak_taken`` registers, which had all joined ``clknet_leaf_13__47780_`` (38 loads, 36 fF estimated at TT), now sit on four twin ``BUFx8_ASAP7_75t_L`` leaves of 7 to 15 fF each, and 595 cells are added (23 hold pads).
+The repair rounds now repair only markers that release 1.1's final database does not have (``check_drc`` on it found 758), take a neighbour distance per round (``PEAK_NEAR_UMS``, 0.4, 0.4 and 2 um) and keep the round with the fewest markers beyond release 1.1's.
+On ``9183417``'s third round, a trial round at 2 um took those markers from 144 to 103 in 54 minutes, where round 4 at 0.4 um had given 165.
+
+``make peak THREADS=8`` at ``08781a5``::
+
+    PEAK: 2345 nets routed, 0 routing markers, 0 nets without wires, route took 25.5 min
+    PEAK: 937 markers beyond release 1.1's touch the ECO's nets on peak_2_route
+    PEAK: 284 markers beyond release 1.1's touch the ECO's nets on peak_2_repair1    (7469 nets)
+    PEAK: 258 markers beyond release 1.1's touch the ECO's nets on peak_2_repair2    (2698 nets)
+    PEAK: repair round 3 routed 10582 nets, 0 routing markers, took 63.6 min
+    PEAK: 176 markers beyond release 1.1's touch the ECO's nets on peak_2_repair3
+    PEAK_ROUTED setup -22.5 ps, TNS -59.0 ps at the slow corner; hold 1.9 ps, TNS 0.0 ps at the fast corner
+    PEAK_SWAP setup 6.3 ps, TNS 0.0 ps at the slow corner; hold 4.0 ps, TNS 0.0 ps at the fast corner
+
+Of round 3's 176 markers, 68 lie between a net that the round routed and a kept wire held special, 14 between two routed nets, and 94 on one net alone; sign-off's routing check on ``9183417`` listed only two-net markers, all of them against wires held special.
+The 2 um round costs an hour, and the route stage took about 3 h in all, so this schedule does not meet the 60-minute target either and leaves more markers than ``9183417``'s best round (144); it is a sixth form that missed.
+The ``peak-views`` target then built release 1.1's flow again in the hand-off folder, since the ECO's rules named ``$(BUILD)`` for release 1.1's folder and the sub-make sets ``BUILD``; they now name ``ECO_START``, which the sub-makes pass on. The views and sign-off were started on this final database and stopped unfinished at the end of the session, so neither has a result, and the clock-pin slew of the twin leaves after the route is not measured.
+
 Not done or not met
 -------------------
 
 - The route is not clean: after four repair rounds, sign-off's router check finds 83 markers and the deck 26 on 59 of 294 windows, almost all corner spacing and end-of-line rules between ECO-routed and kept wires. Five forms of the route have missed (changed nets with the rest fixed; the same with the nets whose guides cross new cells; the scratch design with every kept net special; a detailed route of the whole block, stopped in its second iteration; repair rounds, which do not converge). Best figure: 144 markers beyond release 1.1's after round 3.
-- The stage takes about 2 h 30 min, against 60 minutes, and routes 10,226 nets.
-- Eight new registers' clock pins are at 65.1 ps of slew at TT, over the 60 ps limit.
+- The stage takes about 2 h 30 min at ``9183417`` and about 3 h at ``08781a5``, against 60 minutes, and routes over 10,000 nets.
+- Eight new registers' clock pins were at 65.1 ps of slew at TT at ``9183417``, over the 60 ps limit; the twin leaves of ``08781a5`` are not yet measured after the route.
 - Not run on this final database: views, clock report, power ratios, IR drop, clock tree power, the whole sign-off and ``make signoff`` from an empty build folder.

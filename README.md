@@ -57,8 +57,8 @@ All results are from release 1.1's build A, recorded by `make signoff RECORD=1` 
 ## Known limitations
 
 - Release 1.2's route leaves 83 router markers and 26 deck markers against kept wires after four repair rounds, which do not converge, and takes about 2 h 30 min against 60 minutes (run records, Release 1.2 peak code ECO).
-- Release 1.2's eight new `peak_taken` registers have 65.1 ps of clock-pin slew at TT against 60 ps (run records, Release 1.2 peak code ECO).
-- Release 1.2 keeps 36 start cells that its patch leaves without load, adds 582 cells against the 600 of its target, and its repair step keeps the last round rather than the best (run records, Release 1.2 peak code ECO).
+- Release 1.2's eight new `peak_taken` registers had 65.1 ps of clock-pin slew at TT against 60 ps; the twin leaf buffers that answer it are not yet measured after the route (run records, Release 1.2 peak code ECO).
+- Release 1.2 keeps 36 start cells that its patch leaves without load and adds 595 cells against the 600 of its target (run records, Release 1.2 peak code ECO).
 - Setup at SS has 2.7 ps to spare and hold at FF 3.0 ps, and the ECO's gate step that closed the last setup miss has met one case so far (release notes, 1.1).
 - The clock tree meets its idle power target by 4.4 uW, so any change to the tree must be measured again (release notes, 1.1).
 - `fab_clk` spreads 97.6 ps at SS, and no delay buffers are added after the tree's repair, so many tree items end off their target (release notes, 1.1).
@@ -98,7 +98,7 @@ The own checks are `make own-checks` (four-state reset simulation, multiplier op
 
 Times vary from machine to machine. On this machine (15 cores, 47 GB), `make ci` took about 20 minutes from an empty build folder with `THREADS=4`, and one `make signoff THREADS=8` from a fresh clone of release 1.1 took 5 h 25 min, 2 h 20 min of it in detailed routing (peak 21.8 GB). The sign-off alone took about 25 minutes in closure run D, beside about an hour of own checks.
 
-The release 1.2 ECO has its own targets, each saving its database in `build/eco/flow/`: `peak-src` (the patches in `eco/` applied to a copy of the sources), `peak-synth`, `peak-patch` (`flow/eco_patch.py`), `peak-apply`, `peak-route` (a scratch design with every kept net special, the wires copied back and checked, then up to four repair rounds on the markers against the ECO's nets), `peak-swap`, `peak-final`, `peak-gds` and `peak-views`; `make peak-mutants` runs the hand-made mutants of its new logic, and `make signoff` runs both sign-off configurations and the own checks on both final databases.
+The release 1.2 ECO has its own targets, each saving its database in `build/eco/flow/`: `peak-src` (the patches in `eco/` applied to a copy of the sources), `peak-synth`, `peak-patch` (`flow/eco_patch.py`), `peak-apply`, `peak-route` (a scratch design with every kept net special, the wires copied back and checked, then repair rounds on the markers beyond release 1.1's against the ECO's nets, one for each distance in `PEAK_NEAR_UMS`, keeping the best round), `peak-swap`, `peak-final`, `peak-gds` and `peak-views`; `make peak-mutants` runs the hand-made mutants of its new logic, and `make signoff` runs both sign-off configurations and the own checks on both final databases.
 Build times vary from machine to machine.
 
 ## Layout of the repository

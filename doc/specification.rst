@@ -38,7 +38,7 @@ Latency
 A valid pixel that is on the input ports in cycle ``n`` is on the output ports in cycle ``n + 13``, with ``pix_out_valid`` high and its markers copied.
 The latency is 13 cycles for every pixel, whatever the traffic, mode or error state.
 In a cycle with no pixel to send, ``pix_out_valid`` is low, and ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol`` hold their last values.
-A pixel-domain reset sets ``pix_out_sof`` and ``pix_out_eol`` to 0; ``pix_out_data`` is not reset.
+A pixel-domain reset sets ``pix_out_sof`` and ``pix_out_eol`` to 0; ``pix_out_data`` is not reset: at the first edge at which ``pix_rst_n`` is low it takes the code of the pixel in P11, which the reset drops, and then holds.
 
 Output code
 ~~~~~~~~~~~
@@ -181,10 +181,11 @@ A gain frame therefore starts in whichever bank follows the last row written.
 **Row limit.**
 Ingest may write row ``v`` only when ``v <= V_p + 2``, where ``V_p`` is the number, in the same count, of the row that the fetch side serves.
 While the fetch side serves block row ``r`` of a frame whose gain frame starts at row ``v0``, ``V_p = v0 + r``.
-``V_p`` moves to ``v0 + r + 1`` when the fetch side starts on the first line of block row ``r + 1``.
+The fetch side is done with a line when its pixel at ``x = W - 32`` is in P4, so ``V_p`` moves to ``v0 + r + 1``, and a frame that it served ends, at that pixel of the last line of block row ``r`` or of the frame.
 When the fetch side serves no frame (before binding, after a miss, after a frame error, or with ENABLE at 0), ``V_p`` is one less than the first row of the newest gain frame, so that only its rows 0 and 1 are admitted, as long as that gain frame has not been bound.
 Once it has been bound and the frame that it served has ended or missed, every row is admitted, so that the rest of it drains into the banks and the stream never stops.
 While the next beat is not admitted, ``gain_ready`` is low.
+After the last beat of a gain frame, ``gain_ready`` is low until the next row of the count is admitted, whatever the next beat's bit 63.
 Because ``gain_ready`` is a register, a beat with bit 63 that starts a gain frame beyond the limit can be accepted before its row is admitted; it is then held, with ``gain_ready`` low, until the row is admitted.
 Ingest never writes a bank that the fetch side reads in the same cycle, because a fetch reads only complete rows inside the limit and ingest writes only the row after them.
 
@@ -199,10 +200,11 @@ If the bound gain frame's geometry differs from the pixel frame's, the frame mis
 **Gain frame errors.**
 A beat whose bit 63 does not match the row count sets GAIN_FRAME:
 
-- bit 63 set on a beat that is not the first of a gain frame: the beat is taken as row 0, column 0 of a new gain frame, which starts at the next row of the count;
+- bit 63 set on a beat that is not the first of a gain frame: the beat is taken as row 0, column 0 of a new gain frame, which starts at the row after the last one that ingest began, whether or not that row is complete;
 - bit 63 clear on the beat that should start a gain frame: that beat and every later one up to a beat with bit 63 set are accepted and discarded.
 
 After a pixel-domain reset, and while ingest's copy has ENABLE at 0, beats are accepted and discarded up to a beat with bit 63 set (see `Commit`_ for when ingest opens).
+A commit with ENABLE 0 ends every gain frame that ingest holds, so no later pixel frame binds one of them.
 
 The pixel frame being served keeps its own rows after a gain frame restarts in the middle: the row limit stops the new rows from overwriting rows that it still needs, and it misses when it comes to a row of its old gain frame that never arrived.
 
@@ -256,7 +258,8 @@ A frame is *good* from its start-of-frame pixel until its last pixel, unless one
 
 A GEOMETRY error sets the flag, and the offending pixel and every later pixel up to the next start of frame are passed unchanged.
 Stress accumulation stops at the offending pixel for the rest of that frame: blocks whose last pixel came earlier have already left, and no later block of that frame gives beats.
-The first start-of-frame pixel after a pixel-domain reset is never an error, and pixels before it are passed unchanged and counted nowhere.
+The first start-of-frame pixel after a pixel-domain reset is never an error, and pixels before it are passed unchanged and checked nowhere; only POSITION's line count counts their end-of-line pixels.
+Frames are checked against the pipeline's copy of FRAME_WIDTH and FRAME_HEIGHT, so before the first commit after a pixel-domain reset no GEOMETRY error is set.
 
 Registers and commit
 --------------------
@@ -311,6 +314,7 @@ A flag is visible in ERROR within 5 ``fab_clk`` cycles after the event.
 An event on a flag that is already set adds nothing to it, so you should write 1 only to flags that you have read as 1.
 
 A write of ERROR clears the written bits in the pixel domain through a handshake.
+Every write of ERROR that gets an OKAY response starts a clear, even with no bit set, except one taken just before PIX_RESET rises (below); the clear is in flight from the write's data phase until its handshake completes.
 The cleared bits read 0 from the next transfer on, and stay hidden until the handshake completes.
 A write of ERROR while an earlier clear is still in flight gets an ERROR response.
 So does a write of ERROR while STATUS.PIX_RESET reads 1, and it changes nothing, since the pixel-domain reset clears every flag.
@@ -338,7 +342,7 @@ So every event caused after the data phase ends is kept, with the clear at the t
 The testbench run ``clears`` sweeps GEOMETRY and GAIN_FRAME events over the pixel edges from six before to six after the data phase, and checks that each event after it shows and that a clear with no new event leaves the flag at 0.
 GAIN_UNDERRUN and STRESS_OVERFLOW go through the same flag register, and their timing against a clear is not tested.
 
-POSITION holds the frame count (start-of-frame pixels since the pixel-domain reset, modulo 65,536) and the line count (end-of-line pixels since the last start of frame) as one pair, taken in one ``pix_clk`` cycle and refreshed continuously through a request and acknowledge handshake.
+POSITION holds the frame count (start-of-frame pixels since the pixel-domain reset, modulo 65,536) and the line count (end-of-line pixels since the last start-of-frame pixel, that pixel's own included, or since the pixel-domain reset until the first one, modulo 2,048) as one pair, taken in one ``pix_clk`` cycle and refreshed continuously through a request and acknowledge handshake.
 Reads never wait on ``pix_clk``.
 
 Clocks and resets

@@ -523,7 +523,7 @@ $(ECO_BUILD)/peak_2_route.odb: $(ECO_STAMPS)/route.hash
 	  $(ECO_BUILD)/peak_2_check.log
 
 # The repair rounds' neighbour distances in um, one word a round
-PEAK_NEAR_UMS ?= 0.4 0.4 2.0
+PEAK_NEAR_UMS ?= 0.4 2.0
 
 $(ECO_STAMPS)/repair.hash: $(ECO_BUILD)/peak_2_route.odb $(ECO_START)/final.odb flow/peak_2_repair.sh flow/peak_2_repair.py \
   flow/peak_2_count.py flow/peak_2_repair_route.tcl flow/peak_2_merge.py flow/peak_2_check.tcl $(COMMON) FORCE

@@ -13,7 +13,7 @@ Software written for release 1.1 gets release 1.1's output codes, since a fabric
 It is made as a functional ECO on release 1.1's routed database (:doc:`eco_peak`): ``rtl/``, ``tb/``, ``model/`` and the stage scripts of release 1.1 stay as they are, and ``make`` still builds release 1.1.
 
 It is not released.
-The patch, its bench, its placement, a route of its changed nets with repair rounds, and its timing are done, but the route still leaves 83 router markers against the wires that the ECO keeps, so no final ECO database is signed off (run records, Release 1.2 peak code ECO).
+On the ECO's final database at ``8d4da0b`` every check of its sign-off passes but ``routing`` (78 router markers) and ``drc`` (36 deck markers), which its route leaves beside the wires that the ECO keeps, so it is not signed off (run records, Release 1.2 peak code ECO).
 
 Done so far
 ~~~~~~~~~~~
@@ -30,10 +30,9 @@ Done so far
 Open
 ~~~~
 
-- The detailed router does not judge corner spacing and end-of-line rules against special shapes. After the scratch route ``check_drc`` finds 954 markers beyond release 1.1's; four repair rounds took them to 165 (144 after the third), each round mending most of what it read and putting new markers beside kept wires that it held special. Five forms of the route have now missed a clean result, and the stage takes about 2 h 30 min against the 60-minute target.
-- Timing is met after the route and swaps (sign-off at ``9183417``: setup +1.7 ps at SS, hold +3.4 ps at FF, electrical passes), but eight new registers had 65.1 ps of clock-pin slew at TT against 60 ps. At ``08781a5`` twin leaf buffers carry them (595 cells added), and the flow reads setup +6.3 ps and hold +4.0 ps after the swaps; sign-off was not run on that database.
-- At ``08781a5`` the repair rounds skip release 1.1's markers and widen to 2 um in the third round: 937, 284, 258, 176 markers beyond release 1.1's, in about 3 h, so the best figure stays 144 (``9183417``).
-- No signed-off final database, so no views, clock report, IR drop, power ratios or clock tree power of the ECO.
+- The detailed router does not judge corner spacing and end-of-line rules against special shapes. After the scratch route ``check_drc`` finds 937 markers beyond release 1.1's; two repair rounds, at 0.4 and 2 um, take them to 203, and sign-off reads 78 router markers and 36 deck markers on 59 of 294 windows. Six forms of the route have missed a clean result, and the stage takes 2 h 18 min at 12 threads against the 60-minute target.
+- Timing is met after the route and swaps (setup +6.2 ps at SS, hold +4.1 ps at FF in the flow), and ``slack``, ``electrical`` and ``clocks`` pass in sign-off; the twin leaf buffers keep the new registers' clock pins within the slew limit.
+- Not run on the final database: the clock report, power ratios, the own checks and clock tree power.
 
 1.1
 ---

@@ -369,10 +369,103 @@ Of round 3's 176 markers, 68 lie between a net that the round routed and a kept 
 The 2 um round costs an hour, and the route stage took about 3 h in all, so this schedule does not meet the 60-minute target either and leaves more markers than ``9183417``'s best round (144); it is a sixth form that missed.
 The ``peak-views`` target then built release 1.1's flow again in the hand-off folder, since the ECO's rules named ``$(BUILD)`` for release 1.1's folder and the sub-make sets ``BUILD``; they now name ``ECO_START``, which the sub-makes pass on. The views and sign-off were started on this final database and stopped unfinished at the end of the session, so neither has a result, and the clock-pin slew of the twin leaves after the route is not measured.
 
+Fifth pass: sign-off of the final database
+------------------------------------------
+
+At ``8d4da0b``, which repairs in two rounds (0.4 and 2 um) in place of three, a fresh checkout with ``build/`` linked to an empty folder ran ``make gds views THREADS=8`` for release 1.1 (17:19 to 19:55; its placement, tree, finish and ECO figures read as build A's above), then ``make peak-route THREADS=12`` and ``make peak-gds THREADS=12`` from the patch on::
+
+    PEAK: cells_added 595, cells_resized 0, cells_removed 0, start cells without load 36, nets to route 863
+    PEAK: 30 new registers of leaf clknet_leaf_13__47780_ on 4 twin leaf buffers (BUFx8_ASAP7_75t_L) beside clkbuf_leaf_13__47780_
+    PEAK: 2345 nets routed, 0 routing markers, 0 nets without wires, route took 19.9 min
+    PEAK: 937 markers beyond release 1.1's touch the ECO's nets on peak_2_route
+    PEAK: repair round 1 routed 7469 nets, 0 routing markers, took 39.4 min
+    PEAK: 284 markers beyond release 1.1's touch the ECO's nets on peak_2_repair1
+    PEAK: repair round 2 routed 13572 nets, 0 routing markers, took 69.5 min
+    PEAK: 203 markers beyond release 1.1's touch the ECO's nets on peak_2_repair2
+    PEAK_ROUTED setup -15.0 ps, TNS -37.5 ps at the slow corner; hold 2.5 ps, TNS 0.0 ps at the fast corner
+    PEAK_SWAP setup 6.2 ps, TNS 0.0 ps at the slow corner; hold 4.1 ps, TNS 0.0 ps at the fast corner
+
+The route stage took 2 h 18 min (19:54 to 22:12), and its two rounds left 203 markers beyond release 1.1's, against 176 after three rounds at ``08781a5``.
+``make peak-views`` and ``make peak-commit-views`` then wrote ``views/peak``.
+
+Before the route, ``signoff run signoff/francolin_bic_peak.toml -D stage=peak_1_apply --only gatesim,equiv,rtl,structure,crossings,frozen,sdc,constrained,exceptions`` on the apply database failed each of the nine only for its pending row (``nothing fails under the pending row francolin_bic_peak:rtl: remove the row``, and the same for the other eight).
+
+``signoff run signoff/francolin_bic_peak.toml --record`` on the final database, every check, with the pending list as it stood (one row a check, all for the route and the clock-pin slew)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  rebuilt      0 of 1 items passed, 0 s
+    FAIL  antenna      0 of 1 items passed, 16 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:antenna: remove the row
+    FAIL  placement    4 of 5 items passed, 31 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:placement: remove the row
+    FAIL  grid         7 of 8 items passed, 35 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:grid: remove the row
+    PASS  size         2 of 2 items passed, 43 s
+    FAIL  structure    7 of 8 items passed, 52 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:structure: remove the row
+    FAIL  macros       11 of 12 items passed, 75 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:macros: remove the row
+    FAIL  parasitics   3 of 4 items passed, 103 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:parasitics: remove the row
+    PASS  electrical   13 of 13 items passed, 104 s
+    FAIL  crossings    7 of 8 items passed, 106 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:crossings: remove the row
+    PASS  slack        36 of 36 items passed, 108 s
+    FAIL  corners      11 of 12 items passed, 122 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:corners: remove the row
+    FAIL  frozen       4 of 5 items passed, 155 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:frozen: remove the row
+    PASS  design       14 of 14 items passed, 156 s
+    FAIL  equiv        6 of 7 items passed, 179 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:equiv: remove the row
+    PASS  bench        16 of 16 items passed, 198 s
+    PASS  coverage     3 of 3 items passed, 213 s
+    FAIL  lvs          7 of 8 items passed, 251 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:lvs: remove the row
+    FAIL  exceptions   3 of 4 items passed, 271 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:exceptions: remove the row
+    FAIL  clocks       16 of 17 items passed, 271 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:clocks: remove the row
+    FAIL  constrained  19 of 20 items passed, 271 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:constrained: remove the row
+    FAIL  sdc          23 of 24 items passed, 272 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:sdc: remove the row
+    OPEN  routing      5 of 9 items passed, 491 s
+            fail rules/Corner_Spacing/M2: 8 in build/signoff/francolin_bic_peak/routing/violations.txt: _00727_ and net14962 at 58.001 29.061 um, _25541_ and net12317 at 167.424 9.351 um, _34336_ and net13328 at 33. ...
+    OPEN  drc          3 of 5 items passed, 655 s
+            fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (33.79, 46.30) in francolin_bic, (32.79, 11.98) in francolin_bic; stock blocks have none [open: ...]
+    FAIL  power        4 of 5 items passed, 706 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:power: remove the row
+    PASS  mutants      2 of 2 items passed, 715 s
+    FAIL  gatesim      24 of 25 items passed, 730 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:gatesim: remove the row
+    FAIL  ir           2 of 3 items passed, 782 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:ir: remove the row
+    FAIL  rtl          7 of 8 items passed, 1153 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:rtl: remove the row
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:goals: remove the row
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:record: remove the row
+    SIGNOFF FAIL francolin_bic_peak (not signed off): 8 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, goals, record; open: routing, drc, rebuilt; not applicable: levels, faults
+
+``rebuilt`` ran before ``make peak-commit-views`` had written ``views/peak``; ``signoff run signoff/francolin_bic_peak.toml --only rebuilt`` after it::
+
+    FAIL  rebuilt      3 of 4 items passed, 0 s
+            fail pending/*: nothing fails under the pending row francolin_bic_peak:rebuilt: remove the row
+
+So on the final database only ``routing`` and ``drc`` fail on their own account; the clock-pin slew of the twin leaves passes the ``clocks`` check, and ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen``, ``sdc``, ``constrained`` and ``exceptions`` pass.
+Sign-off also read setup +6.2 ps at SS and hold +4.1 ps at FF, 31.56 mW at TT on the workload and 1.09% of IR drop, and wrote the ECO's figures into ``runs/signoff.csv``.
+The pending list now holds two rows, each with its own figure::
+
+    francolin_bic_peak:routing        78 router markers on the ECO's final database: corner spacing on M2 (8) and M3 (63), end-of-line keep-out (6) and end-of-line spacing (1) on M2. The ECO routes its nets in a design where kept wires are special, the router does not judge these rules against special shapes, and two repair rounds leave 203 check_drc markers beyond release 1.1's (run records, Release 1.2 peak code ECO)
+    francolin_bic_peak:drc            36 deck markers on 59 of the die's 294 windows: M3.S.6 (34) and M2.S.6 (2), corner-to-corner spacing, the deck's view of the corner spacing that the routing row counts (run records, Release 1.2 peak code ECO)
+
 Not done or not met
 -------------------
 
-- The route is not clean: after four repair rounds, sign-off's router check finds 83 markers and the deck 26 on 59 of 294 windows, almost all corner spacing and end-of-line rules between ECO-routed and kept wires. Five forms of the route have missed (changed nets with the rest fixed; the same with the nets whose guides cross new cells; the scratch design with every kept net special; a detailed route of the whole block, stopped in its second iteration; repair rounds, which do not converge). Best figure: 144 markers beyond release 1.1's after round 3.
-- The stage takes about 2 h 30 min at ``9183417`` and about 3 h at ``08781a5``, against 60 minutes, and routes over 10,000 nets.
-- Eight new registers' clock pins were at 65.1 ps of slew at TT at ``9183417``, over the 60 ps limit; the twin leaves of ``08781a5`` are not yet measured after the route.
-- Not run on this final database: views, clock report, power ratios, IR drop, clock tree power, the whole sign-off and ``make signoff`` from an empty build folder.
+- The route is not clean: on the final database of ``8d4da0b`` sign-off's router check finds 78 markers and the deck 36 on 59 of 294 windows, corner spacing and end-of-line rules. Six forms of the route have missed (changed nets with the rest fixed; the same with the nets whose guides cross new cells; the scratch design with every kept net special; a detailed route of the whole block, stopped in its second iteration; repair rounds at 0.4 um, which do not converge; repair rounds that widen to 2 um). Best figure: 144 markers beyond release 1.1's after round 3 at ``9183417``.
+- The route stage takes 2 h 18 min at 12 threads at ``8d4da0b``, against 60 minutes, and its last round routes 13,572 nets.
+- Not run on this final database: the clock report, power ratios, the own checks, clock tree power and ``make signoff`` as a whole; the ECO's stages ran at 12 threads, not at the 8 that ``make signoff`` uses.

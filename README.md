@@ -9,7 +9,7 @@ It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 
 Release 1.1 (clock tree power) is signed off at `70e273c`, where `make signoff` on build A ended `SIGNOFF PASS` and `SIGNOFF TARGET PASS` with every own check passing, and the figures below come from that build.
 A fresh clone of `0046f2d` repeated the release from an empty build folder with one `make signoff`, every stage's figures equal to build A's.
 Release 1.0.1 (`47ca161`) stays signed off and buildable from its commit.
-Release 1.2, which adds the register PEAK and a per-channel peak code as a functional ECO on release 1.1's routed database, is not signed off: its timing and electrical checks pass on the ECO's final database at `9183417`, but its route leaves 83 router markers against the wires that the ECO keeps (run records, Release 1.2 peak code ECO).
+Release 1.2, which adds the register PEAK and a per-channel peak code as a functional ECO on release 1.1's routed database, is not signed off: on the ECO's final database at `8d4da0b` every check of its sign-off passes but `routing` (78 router markers) and `drc` (36 deck markers), both corner spacing and end-of-line rules that its route leaves beside the wires that the ECO keeps (run records, Release 1.2 peak code ECO).
 The release notes give each release's changes, builds, sign-off and figures.
 
 ## Targets and results
@@ -49,15 +49,14 @@ All results are from release 1.1's build A, recorded by `make signoff RECORD=1` 
 
 | Release | Commit | Build | Sign-off |
 |---|---|---|---|
-| 1.2 | not released | ECO on a copy of release 1.1's build A at `9183417`; a fresh build of release 1.1 from an empty folder gave the same 26 files | open: 83 router and 26 deck markers against kept wires, clock-pin slew 65.1 ps on 8 new registers |
+| 1.2 | not released | release 1.1 from an empty folder, then the ECO at `8d4da0b` (12 threads) | open: `routing` 78 and `drc` 36 markers; every other check passes |
 | 1.1 | `70e273c` | builds A and B from empty build folders at `4db4e3f`, the ECO onward at `6dead39` | `SIGNOFF PASS` and `SIGNOFF TARGET PASS`, repeated from a clean checkout at `0046f2d` |
 | 1.0.1 | `47ca161` | builds A and B from empty build folders at `6761f5e` | `SIGNOFF PASS` and `SIGNOFF TARGET PASS` |
 | 1.0 | `e398569` | closure run D from an empty build folder at `5dd4681` | `SIGNOFF PASS`, but a clean rebuild of `ec4961c` failed `rebuilt` and the clock report |
 
 ## Known limitations
 
-- Release 1.2's route leaves 83 router markers and 26 deck markers against kept wires after four repair rounds, which do not converge, and takes about 2 h 30 min against 60 minutes (run records, Release 1.2 peak code ECO).
-- Release 1.2's eight new `peak_taken` registers had 65.1 ps of clock-pin slew at TT against 60 ps; the twin leaf buffers that answer it are not yet measured after the route (run records, Release 1.2 peak code ECO).
+- Release 1.2's route leaves 78 router markers and 36 deck markers after two repair rounds, which do not converge, and takes 2 h 18 min at 12 threads against 60 minutes (run records, Release 1.2 peak code ECO).
 - Release 1.2 keeps 36 start cells that its patch leaves without load and adds 595 cells against the 600 of its target (run records, Release 1.2 peak code ECO).
 - Setup at SS has 2.7 ps to spare and hold at FF 3.0 ps, and the ECO's gate step that closed the last setup miss has met one case so far (release notes, 1.1).
 - The clock tree meets its idle power target by 4.4 uW, so any change to the tree must be measured again (release notes, 1.1).

@@ -463,6 +463,15 @@ The pending list now holds two rows, each with its own figure::
     francolin_bic_peak:routing        78 router markers on the ECO's final database: corner spacing on M2 (8) and M3 (63), end-of-line keep-out (6) and end-of-line spacing (1) on M2. The ECO routes its nets in a design where kept wires are special, the router does not judge these rules against special shapes, and two repair rounds leave 203 check_drc markers beyond release 1.1's (run records, Release 1.2 peak code ECO)
     francolin_bic_peak:drc            36 deck markers on 59 of the die's 294 windows: M3.S.6 (34) and M2.S.6 (2), corner-to-corner spacing, the deck's view of the corner spacing that the routing row counts (run records, Release 1.2 peak code ECO)
 
+``signoff run signoff/francolin_bic_peak.toml`` again on the same database with the two rows and ``views/peak`` in place (22:39 to 23:01)::
+
+    OPEN  routing      5 of 9 items passed, 603 s
+    PASS  rtl          7 of 7 items passed, 1155 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN francolin_bic_peak (not signed off): 29 passed; open: routing, drc; not applicable: antenna, levels, faults
+
+No row is left to remove.
+
 Not done or not met
 -------------------
 

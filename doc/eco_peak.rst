@@ -19,20 +19,20 @@ The RTL change
 
 The RTL change lives in ``eco/`` as patches, which ``make`` applies to a copy of ``rtl/``, ``model/`` and ``tb/`` in ``build/eco/src/``.
 
-================  ==============================================================================================
-Module            Change
-================  ==============================================================================================
-``bic_ahb``       decode of 0x01C, PEAK among the mapped and shadow addresses, ``dp_peak`` in the data phase,
-                  the register ``peak`` and the COMMIT write's copy ``peak_commit`` behind the table gate,
-                  which also opens on a registered copy of the fabric reset (``reset_seen``) and on a
-                  COMMIT write, and PEAK's read data beside the other registers' read data ``read_base``
-``bic_upsample``  ``peak_taken``, loaded from ``peak_commit`` with the range table by the start-of-frame pixel
-                  that takes the commit in P2, and the take bit carried from P3 to P9 (``stage_take``)
-``bic_apply``     ``p10_take``, ``p10_comp``, ``p11_comp``, the active copy ``peak_active``, loaded when the
-                  taking pixel moves from P10 to P11, and the limit between the saturated code ``p11_data``
-                  and the output register
-``francolin_bic`` the shadow's bus ``fab_peak`` from the AHB slave to the pipeline
-================  ==============================================================================================
+=================  ==============================================================================================
+Module             Change
+=================  ==============================================================================================
+``bic_ahb``        decode of 0x01C, PEAK among the mapped and shadow addresses, ``dp_peak`` in the data phase,
+                   the register ``peak`` and the COMMIT write's copy ``peak_commit`` behind the table gate,
+                   which also opens on a registered copy of the fabric reset (``reset_seen``) and on a
+                   COMMIT write, and PEAK's read data beside the other registers' read data ``read_base``
+``bic_upsample``   ``peak_taken``, loaded from ``peak_commit`` with the range table by the start-of-frame pixel
+                   that takes the commit in P2, and the take bit carried from P3 to P9 (``stage_take``)
+``bic_apply``      ``p10_take``, ``p10_comp``, ``p11_comp``, the active copy ``peak_active``, loaded when the
+                   taking pixel moves from P10 to P11, and the limit between the saturated code ``p11_data``
+                   and the output register
+``francolin_bic``  the shadow's bus ``fab_peak`` from the AHB slave to the pipeline
+=================  ==============================================================================================
 
 PEAK has three copies besides the register.
 A fabric-domain reset sets PEAK, while a commit that the pixel domain received before the reset must still complete with the PEAK written before COMMIT, so the COMMIT write takes ``peak_commit``, which no reset changes and no write can change until the commit is taken, since COMMIT is refused while COMMIT_PENDING or BUSY is 1.

@@ -147,7 +147,7 @@ Pixel-domain reset with a commit pending          the commit is aborted, COMMIT_
 Fabric-domain reset with a commit received        the pixel domain completes it; BUSY is 1 until it has
 Fabric-domain reset before the request crossed    the request is dropped
 ERROR write while a clear is in flight            ERROR response, the flags are unchanged
-ERROR write in the data phase of an ERROR write  ERROR response; the first write's clear goes on
+ERROR write in the data phase of an ERROR write   ERROR response; the first write's clear goes on
 ERROR write while PIX_RESET is 1                  ERROR response, nothing changes; the reset clears the flags
 ERROR write just before PIX_RESET rises           OKAY if PIX_RESET read 0 in its address phase, but no clear starts
 Event one to three edges before the clear edge    the event outlives the clear, the flag shows once the clear completes

@@ -49,19 +49,19 @@ The fourth stopped after repair, when a gate led by its own delay buffers was mo
 The build's drive buffers carry their net's name (``u_stress.u_unit_gate.u_icg_drive`` and ``u_upsample.u_pipe_gate.u_icg_drive``), and Verilator refused its netlist for that reason, so ``make power-ratios`` cannot read this build's databases as they stand.
 ``f8451f7`` names the buffers apart from their nets; the figures below that need the netlist come from copies of the databases with the two nets renamed, which changes nothing else.
 
-==========================  =======================  ======================  ================
-Tree stage                  Release 1.0.1 build A    First build, 1.1 tree   Change
-==========================  =======================  ======================  ================
-Cells after the stage       60,113                   59,273                  -840
-Setup at SS                 -34.9 ps, TNS -76.8 ps   -40.1 ps, TNS -96.1 ps  -5.2 ps
-Hold at FF                  +9.9 ps                  +10.0 ps
-pix_clk port registers      mean 460.6 ps at SS      mean 363.7 ps at SS     -96.9 ps
-Tree cells (make dead-tree) 1,448 and 511 dummy      1,545, no dummy load
-Dead tree cells             14 (final database)      0
-Clock tree, idle (TT)       0.887 mW                 0.559 mW                -37%
-Clock tree, full load (TT)  2.743 mW                 2.207 mW                -20%
-Standard cells, full load   17.674 mW                17.110 mW               -0.564 mW
-==========================  =======================  ======================  ================
+============================  =======================  ======================  ================
+Tree stage                    Release 1.0.1 build A    First build, 1.1 tree   Change
+============================  =======================  ======================  ================
+Cells after the stage         60,113                   59,273                  -840
+Setup at SS                   -34.9 ps, TNS -76.8 ps   -40.1 ps, TNS -96.1 ps  -5.2 ps
+Hold at FF                    +9.9 ps                  +10.0 ps
+pix_clk port registers        mean 460.6 ps at SS      mean 363.7 ps at SS     -96.9 ps
+Tree cells (make dead-tree)   1,448 and 511 dummy      1,545, no dummy load
+Dead tree cells               14 (final database)      0
+Clock tree, idle (TT)         0.887 mW                 0.559 mW                -37%
+Clock tree, full load (TT)    2.743 mW                 2.207 mW                -20%
+Standard cells, full load     17.674 mW                17.110 mW               -0.564 mW
+============================  =======================  ======================  ================
 
 Power in this table is ``scripts/power_ratios.sh`` with ``CHECK_SPEF=none`` on each build's ``6_cts.odb``, so the wires are estimated from placement; release 1.0.1's final database drew 1.023 and 3.190 mW in the clock tree on extracted wires, 15% and 16% above its tree-stage figures.
 The targets of 0.70 and 2.90 mW count on the final database with ``make power-ratios``.
@@ -81,23 +81,23 @@ The finish stage read setup -0.2 ps at SS and hold +3.1 ps at FF (release 1.0.1 
 The build's drive buffers share their nets' names, so its SPEF names their pins where OpenSTA finds nets (``STA-1652 ... u_upsample.u_pipe_gate.u_icg_drive:86 not found``), and ``make clock-report`` on the final database failed: ``CLOCK FAIL: unparsed line in the parasitic annotation report:   _92339_/CLK``.
 The clock and power figures below come from a copy of the final database with the two nets renamed and extracted again with the same rules (``rcx_patterns.rules``).
 
-===================================  =========================  =========================
-Final database, func mode            Release 1.0.1 build A      First build, 1.1 tree
-===================================  =========================  =========================
-pix_clk insertion at SS (min/mean/max)  363.2 / 463.6 / 511.9 ps   264.5 / 363.4 / 398.6 ps
-pix_clk spread at SS, TT, FF         148.7, 104.1, 85.3 ps      134.1, 94.7, 73.1 ps
-pix_clk port register offset, SS     up to -36.5 ps             up to -38.9 ps
-fab_clk insertion at SS (mean)       352.5 ps                   295.5 ps
-fab_clk spread at SS, TT, FF         35.3, 30.0, 27.2 ps        97.6, 74.0, 64.4 ps
-Worst clock-path slew at SS          65.3 ps                    58.2 ps (pix_clk), 70.5 ps (fab_clk)
-Tree cells (make dead-tree)          1,448 and 511 dummy loads  1,545, no dummy load
-Dead tree cells                      14                         0
-Clock tree, idle (TT)                1.023 mW                   0.696 mW (target 0.70)
-Clock tree, full load (TT)           3.190 mW                   2.660 mW (target 2.90)
-Standard cells, full load (TT)       18.410 mW                  17.913 mW (at most 18.35)
-Idle / full, standard cells          11.5%                      10.1%
-Partial / full, total                48.5%                      47.7%
-===================================  =========================  =========================
+=======================================  =========================  =========================
+Final database, func mode                Release 1.0.1 build A      First build, 1.1 tree
+=======================================  =========================  =========================
+pix_clk insertion at SS (min/mean/max)   363.2 / 463.6 / 511.9 ps   264.5 / 363.4 / 398.6 ps
+pix_clk spread at SS, TT, FF             148.7, 104.1, 85.3 ps      134.1, 94.7, 73.1 ps
+pix_clk port register offset, SS         up to -36.5 ps             up to -38.9 ps
+fab_clk insertion at SS (mean)           352.5 ps                   295.5 ps
+fab_clk spread at SS, TT, FF             35.3, 30.0, 27.2 ps        97.6, 74.0, 64.4 ps
+Worst clock-path slew at SS              65.3 ps                    58.2 ps (pix_clk), 70.5 ps (fab_clk)
+Tree cells (make dead-tree)              1,448 and 511 dummy loads  1,545, no dummy load
+Dead tree cells                          14                         0
+Clock tree, idle (TT)                    1.023 mW                   0.696 mW (target 0.70)
+Clock tree, full load (TT)               3.190 mW                   2.660 mW (target 2.90)
+Standard cells, full load (TT)           18.410 mW                  17.913 mW (at most 18.35)
+Idle / full, standard cells              11.5%                      10.1%
+Partial / full, total                    48.5%                      47.7%
+=======================================  =========================  =========================
 
 The clock figures are ``scripts/clock_report.tcl`` in func mode at each corner, and the power figures ``scripts/power_ratios.sh`` at TT, both on the renamed copy with its own extraction; the shift mode was not run on it.
 Every tree pin stayed within the 90 ps clock-path limit at every corner (``CLOCK PASS`` at SS, TT and FF).

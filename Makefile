@@ -465,7 +465,7 @@ peak-src: $(ECO_DESIGN)
 peak-synth: $(ECO_BUILD)/1_synth.v
 peak-patch: $(ECO_BUILD)/peak_patch.tcl
 peak-apply: $(ECO_BUILD)/peak_1_apply.odb
-peak-route: $(ECO_BUILD)/peak_2_repaired.odb
+peak-route: $(ECO_BUILD)/peak_2_swept.odb
 peak-swap: $(ECO_BUILD)/peak_3_swap.odb
 peak-final: $(ECO_BUILD)/final.odb
 peak-gds: $(ECO_BUILD)/final.gds
@@ -532,7 +532,23 @@ $(ECO_STAMPS)/repair.hash: $(ECO_BUILD)/peak_2_route.odb $(ECO_START)/final.odb 
 $(ECO_BUILD)/peak_2_repaired.odb: $(ECO_STAMPS)/repair.hash
 	$(ECO_RUN) OPENROAD=$(OPENROAD) NEAR_UMS="$(PEAK_NEAR_UMS)" flow/peak_2_repair.sh
 
-$(ECO_STAMPS)/swap.hash: $(ECO_BUILD)/peak_2_repaired.odb flow/peak_3_extract.tcl flow/peak_3_swap.tcl flow/clock_align.tcl \
+# The last sweep: every net regular, the router stepped straight to its repair passes
+$(ECO_STAMPS)/sweep.hash: $(ECO_BUILD)/peak_2_repaired.odb flow/peak_2_sweep.py flow/peak_2_sweep.tcl flow/peak_2_sweep_merge.tcl \
+  flow/peak_2_check.tcl $(COMMON) FORCE
+	$(call content_stamp,$(OPENROAD) -version)
+
+$(ECO_BUILD)/peak_2_swept.odb: $(ECO_STAMPS)/sweep.hash
+	$(ECO_RUN) $(OPENROAD) -python -no_splash -exit flow/peak_2_sweep.py > $(ECO_BUILD)/peak_2_sweep_prep.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/peak_2_sweep_prep.log; exit 1; }
+	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_2_sweep.tcl > $(ECO_BUILD)/peak_2_sweep.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_sweep.log; exit 1; }
+	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_2_sweep_merge.tcl > $(ECO_BUILD)/peak_2_sweep_merge.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/peak_2_sweep_merge.log; exit 1; }
+	$(ECO_RUN) CHECK_STAGE=peak_2_swept $(OPENROAD_RUN) flow/peak_2_check.tcl > $(ECO_BUILD)/peak_2_swept_check.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/peak_2_swept_check.log; exit 1; }
+	@grep -h '^PEAK' $(ECO_BUILD)/peak_2_sweep_prep.log $(ECO_BUILD)/peak_2_sweep.log $(ECO_BUILD)/peak_2_sweep_merge.log \
+	  $(ECO_BUILD)/peak_2_swept_check.log
+
+$(ECO_STAMPS)/swap.hash: $(ECO_BUILD)/peak_2_swept.odb flow/peak_3_extract.tcl flow/peak_3_swap.tcl flow/clock_align.tcl \
   $(LATE) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 

@@ -60,7 +60,11 @@ Each step is a make target that saves its database in ``build/eco/flow/``:
 2. Patch extraction (``flow/eco_patch.py``): a random simulation of release 1.1's final netlist and the patched netlist, with each register, input port and macro output given the same random values in both and ``scan_en`` and ``test_mode`` held at 0, finds the registers, clock-gate enables and output ports whose function changed. For each, it copies the fan-in cone from the patched netlist into the database, reusing every net of the database that already computes a needed function (an input port is taken at the end of its hold buffers), and checks by simulation that every register, gate enable and output of the result matches the patched netlist. Signatures that are nearly constant are never matched, since a rare decode looks like a constant under random inputs. An ABC proof of every point then decides; a counterexample joins the patterns and the extraction runs again, which is how the AHB response registers, whose change only a transfer to 0x01C shows, are found. Sign-off's equivalence check of the final netlist against the patched netlist is the last word.
 3. Apply and place: the new cells go in with every start cell locked. Fill cells are taken out only under new cells, each new cell starts at the centre of the cells it connects to and is legalized alone, and fill goes back into the gaps left. The step times the patched database on release 1.1's extracted wires with the placement estimate of every new net and of every net whose pins changed merged in (``flow/spef_merge.py``), since those nets are routed again, sizes new cells on setup, repairs hold on new nets, and puts a buffer in front of each new register whose hold slack is under 8 ps where setup has room.
 4. Clocks: a new register is clocked from a gate of release 1.1 whose registers it joins in the patched netlist, or whose enable equals its own. A register whose enable no start gate has gets a copy of its patched gate, hung on the clock net of a start gate whose registers it loads, with that gate's cell and buffer levels, so that it opens at the same time. A start leaf takes at most four new registers; beyond that, its new registers hang on twin leaf buffers, one for each eight of them, with the leaf driver's cell on the leaf driver's input net (all thirty ``peak_taken`` registers had chosen one leaf, whose clock pins then broke the slew limit at TT). The new flops are scan flops, each put on its chain ahead of the nearest register on the same leaf net, so that a shift path stays inside one branch. The new nets' wires are estimated from placement and the start nets keep release 1.1's extracted wires. New cells are sized, new nets buffered where a slew limit breaks, and hold is repaired on new nets as step 3 says.
-5. Routing in a scratch design: every net but those to route becomes a special net whose shapes are its wires, which the detailed router takes as obstructions only, and the routed wires are copied back into the database and checked against the route in DEF. The router does not judge corner spacing and end-of-line rules against special shapes, so ``drt::check_drc`` then checks the merged database and release 1.1's final database, and repair rounds follow (``flow/peak_2_repair.sh``, one round for each distance in ``PEAK_NEAR_UMS``, by default 0.4 and 2 um): each takes the markers that touch a net routed by the ECO and that release 1.1's database does not have, keeps their nets and every net with a wire within the round's distance of such a marker as regular nets with their wires and with guides drawn around them, makes every other net special again, and lets the router repair them from its fourth iteration on; the repaired wires are copied back and checked again. The round with the fewest such markers (``flow/peak_2_count.py``) gives the routed database.
+5. Routing in a scratch design: every net but those to route becomes a special net whose shapes are its wires, which the detailed router takes as obstructions only, and the routed wires are copied back into the database and checked against the route in DEF. The router does not judge corner spacing and end-of-line rules against special shapes, so ``drt::check_drc`` then checks the merged database and release 1.1's final database, and repair rounds follow (``flow/peak_2_repair.sh``, one round for each distance in ``PEAK_NEAR_UMS``, by default 0.4 and 2 um): each takes the markers that touch a net routed by the ECO and that release 1.1's database does not have, keeps their nets and every net with a wire within the round's distance of such a marker as regular nets with their wires and with guides drawn around them, makes every other net special again, and lets the router repair them from its fourth iteration on; the repaired wires are copied back and checked again. The round with the fewest such markers (``flow/peak_2_count.py``) gives the repaired database.
+   A round can move a neighbour beside a special wire just outside its distance, where the router again does not judge the rule, so a last sweep follows (``flow/peak_2_sweep.py``, ``flow/peak_2_sweep.tcl``): every signal net stays regular with its wires and with guides drawn around them, and none is special.
+   The router reads every net that has wires as routed, and between two such nets it did not report corner spacing (its first pass over the repaired database at ``8d4da0b`` found 930 markers, none of that kind, where ``check_drc`` found 84 corner-spacing markers between two nets), so the nets of each ``check_drc`` marker between two nets that release 1.1's database does not have lose their wires and are routed again inside their guides, against every other net's wires.
+   The router is stepped by hand: one pass in its incremental mode routes those nets and finds the markers, then passes in its marker mode route again only the nets with a marker in their window, until none is left or three passes gain nothing.
+   The whole block's routing is then read back from the sweep's DEF (``flow/peak_2_sweep_merge.tcl``), each net's routing is checked against the sweep's in DEF, and ``drt::check_drc`` checks the result, which is the routed database.
 6. Extraction in a session of its own (extraction drops the wires' patches from the database), timing of the whole block, and flavor swaps: the drivers of nets over a slew limit, then the cells on setup paths with less than 5 ps of slack. Swaps are given back if hold at FF gets worse. The clock report then checks every tree pin at every corner and mode, since the leaf nets carry new loads. Last, a hold miss under 4 ps is mended by swapping one cell of its path to the next slower flavor, from the launch side, where the paths through that cell keep 5 ps of setup.
 7. Final database, GDS and the hand-off views in ``views/peak/``.
 

@@ -4,13 +4,13 @@ source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/clock_align.tcl
 
 read_corner_views {slow fast}
-read_db $build/peak_2_repaired.odb
+read_db $build/peak_2_swept.odb
 set block [ord::get_db_block]
 
 # Time the routed wires as peak_3_extract.tcl extracted them
 read_constraints_on_wires [list apply {{file} {
   foreach corner {slow fast} { read_spef -corner $corner $file }
-}} $build/peak_2_repaired.spef]
+}} $build/peak_2_swept.spef]
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_stage peak_3_input PEAK_ROUTED
 

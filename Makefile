@@ -32,6 +32,10 @@ ECO_BUILD := $(ECO_DIR)/flow
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RUN = DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_BUILD) ECO_START_DIR=$(ECO_START) ECO_PATCH=$(ECO_BUILD)/peak_patch.tcl
+# Builds were shown to repeat only at a fixed thread count, so the ECO's apply, route and repair stages
+# run at the 12 threads of the build that release 1.2 was signed off on, and its last sweep at the 8 it ran at
+PEAK_ROUTE_THREADS ?= 12
+PEAK_SWEEP_THREADS ?= 8
 ECO_LIBERTY = $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -410,7 +414,8 @@ RECORD ?=
 
 # The peak code ECO's own checks run on its final database and its patched sources, each in a folder of its own
 PEAK_CONFIG := signoff/francolin_bic_peak.toml
-ECO_CHECKS := $(ECO_DIR)/checks
+# Absolute, since the formal checks run sby from inside their folder and write its logs there
+ECO_CHECKS := $(CURDIR)/$(ECO_DIR)/checks
 PEAK_CHECK_VARS = DESIGN=$(ECO_DESIGN) CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/final_slow.spef \
   RTL_DIR=$(ECO_SRC)/rtl XPROP_DIR=$(ECO_CHECKS)/xprop OPERAND_DIR=$(ECO_CHECKS)/operands SCAN_DIR=$(ECO_CHECKS)/scan \
   POWER_DIR=$(ECO_CHECKS)/power STATUS_CLEAR_DIR=$(ECO_CHECKS)/status_clear STRESS_PORT_DIR=$(ECO_CHECKS)/stress_port
@@ -422,8 +427,10 @@ peak-own-checks:
 	$(MAKE) -k check-lef port-timing BUILD=$(ECO_HAND_OFF) FINAL=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) ECO_START=$(ECO_START) || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "PEAK CHECKS FAIL:$$failed"; exit 1; fi
 
+# The clock report reads only the database. DESIGN stays release 1.1's: the ECO's final database rests on
+# release 1.1's stages, and with the ECO's design those would see their inputs changed and build again.
 peak-clock-report:
-	$(MAKE) -k clock-report CLOCK_DIR=$(ECO_BUILD) DESIGN=$(ECO_DESIGN)
+	$(MAKE) -k clock-report CLOCK_DIR=$(ECO_BUILD) ECO_START=$(ECO_START)
 
 peak-mutants: $(ECO_DESIGN)
 	scripts/peak_mutants.sh
@@ -504,7 +511,7 @@ $(ECO_STAMPS)/apply.hash: $(ECO_START)/final.odb $(ECO_START)/final_slow.spef $(
 	$(call content_stamp,$(OPENROAD) -version)
 
 $(ECO_BUILD)/peak_1_apply.odb: $(ECO_STAMPS)/apply.hash
-	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_1_apply.tcl > $(ECO_BUILD)/peak_1_apply.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_1_apply.log; exit 1; }
+	$(ECO_RUN) THREADS=$(PEAK_ROUTE_THREADS) $(OPENROAD_RUN) flow/peak_1_apply.tcl > $(ECO_BUILD)/peak_1_apply.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_1_apply.log; exit 1; }
 	@grep -h '^PEAK' $(ECO_BUILD)/peak_1_apply.log
 
 $(ECO_STAMPS)/route.hash: $(ECO_BUILD)/peak_1_apply.odb flow/peak_2_scratch.py flow/peak_2_route.tcl flow/peak_2_merge.py \
@@ -513,24 +520,25 @@ $(ECO_STAMPS)/route.hash: $(ECO_BUILD)/peak_1_apply.odb flow/peak_2_scratch.py f
 
 # Route the changed nets in a scratch design where every kept net is special, then copy their wires back
 $(ECO_BUILD)/peak_2_route.odb: $(ECO_STAMPS)/route.hash
-	$(ECO_RUN) $(OPENROAD) -python -no_splash -exit flow/peak_2_scratch.py > $(ECO_BUILD)/peak_2_scratch.log 2>&1 \
+	$(ECO_RUN) THREADS=$(PEAK_ROUTE_THREADS) $(OPENROAD) -python -no_splash -exit flow/peak_2_scratch.py > $(ECO_BUILD)/peak_2_scratch.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/peak_2_scratch.log; exit 1; }
-	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_2_route.tcl > $(ECO_BUILD)/peak_2_route.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_route.log; exit 1; }
-	$(ECO_RUN) $(OPENROAD) -python -no_splash -exit flow/peak_2_merge.py > $(ECO_BUILD)/peak_2_merge.log 2>&1 \
+	$(ECO_RUN) THREADS=$(PEAK_ROUTE_THREADS) $(OPENROAD_RUN) flow/peak_2_route.tcl > $(ECO_BUILD)/peak_2_route.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_route.log; exit 1; }
+	$(ECO_RUN) THREADS=$(PEAK_ROUTE_THREADS) $(OPENROAD) -python -no_splash -exit flow/peak_2_merge.py > $(ECO_BUILD)/peak_2_merge.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/peak_2_merge.log; exit 1; }
-	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_2_check.tcl > $(ECO_BUILD)/peak_2_check.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_check.log; exit 1; }
+	$(ECO_RUN) THREADS=$(PEAK_ROUTE_THREADS) $(OPENROAD_RUN) flow/peak_2_check.tcl > $(ECO_BUILD)/peak_2_check.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_check.log; exit 1; }
 	@grep -h '^PEAK' $(ECO_BUILD)/peak_2_scratch.log $(ECO_BUILD)/peak_2_route.log $(ECO_BUILD)/peak_2_merge.log \
 	  $(ECO_BUILD)/peak_2_check.log
 
 # The repair rounds' neighbour distances in um, one word a round
 PEAK_NEAR_UMS ?= 0.4 2.0
 
+
 $(ECO_STAMPS)/repair.hash: $(ECO_BUILD)/peak_2_route.odb $(ECO_START)/final.odb flow/peak_2_repair.sh flow/peak_2_repair.py \
   flow/peak_2_count.py flow/peak_2_repair_route.tcl flow/peak_2_merge.py flow/peak_2_check.tcl $(COMMON) FORCE
 	$(call content_stamp,$(OPENROAD) -version; echo $(PEAK_NEAR_UMS); cat $(ECO_BUILD)/peak_2_nets.txt $(ECO_BUILD)/peak_2_route_check_drc.rpt)
 
 $(ECO_BUILD)/peak_2_repaired.odb: $(ECO_STAMPS)/repair.hash
-	$(ECO_RUN) OPENROAD=$(OPENROAD) NEAR_UMS="$(PEAK_NEAR_UMS)" flow/peak_2_repair.sh
+	$(ECO_RUN) THREADS=$(PEAK_ROUTE_THREADS) OPENROAD=$(OPENROAD) NEAR_UMS="$(PEAK_NEAR_UMS)" flow/peak_2_repair.sh
 
 # The last sweep: every net regular, the router stepped straight to its repair passes
 $(ECO_STAMPS)/sweep.hash: $(ECO_BUILD)/peak_2_repaired.odb flow/peak_2_sweep.py flow/peak_2_sweep.tcl flow/peak_2_sweep_merge.tcl \
@@ -538,12 +546,12 @@ $(ECO_STAMPS)/sweep.hash: $(ECO_BUILD)/peak_2_repaired.odb flow/peak_2_sweep.py 
 	$(call content_stamp,$(OPENROAD) -version)
 
 $(ECO_BUILD)/peak_2_swept.odb: $(ECO_STAMPS)/sweep.hash
-	$(ECO_RUN) $(OPENROAD) -python -no_splash -exit flow/peak_2_sweep.py > $(ECO_BUILD)/peak_2_sweep_prep.log 2>&1 \
+	$(ECO_RUN) THREADS=$(PEAK_SWEEP_THREADS) $(OPENROAD) -python -no_splash -exit flow/peak_2_sweep.py > $(ECO_BUILD)/peak_2_sweep_prep.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/peak_2_sweep_prep.log; exit 1; }
-	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_2_sweep.tcl > $(ECO_BUILD)/peak_2_sweep.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_sweep.log; exit 1; }
-	$(ECO_RUN) $(OPENROAD_RUN) flow/peak_2_sweep_merge.tcl > $(ECO_BUILD)/peak_2_sweep_merge.log 2>&1 \
+	$(ECO_RUN) THREADS=$(PEAK_SWEEP_THREADS) $(OPENROAD_RUN) flow/peak_2_sweep.tcl > $(ECO_BUILD)/peak_2_sweep.log 2>&1 || { tail -20 $(ECO_BUILD)/peak_2_sweep.log; exit 1; }
+	$(ECO_RUN) THREADS=$(PEAK_SWEEP_THREADS) $(OPENROAD_RUN) flow/peak_2_sweep_merge.tcl > $(ECO_BUILD)/peak_2_sweep_merge.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/peak_2_sweep_merge.log; exit 1; }
-	$(ECO_RUN) CHECK_STAGE=peak_2_swept $(OPENROAD_RUN) flow/peak_2_check.tcl > $(ECO_BUILD)/peak_2_swept_check.log 2>&1 \
+	$(ECO_RUN) THREADS=$(PEAK_SWEEP_THREADS) CHECK_STAGE=peak_2_swept $(OPENROAD_RUN) flow/peak_2_check.tcl > $(ECO_BUILD)/peak_2_swept_check.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/peak_2_swept_check.log; exit 1; }
 	@grep -h '^PEAK' $(ECO_BUILD)/peak_2_sweep_prep.log $(ECO_BUILD)/peak_2_sweep.log $(ECO_BUILD)/peak_2_sweep_merge.log \
 	  $(ECO_BUILD)/peak_2_swept_check.log

@@ -29,11 +29,11 @@ francolin_bic_peak,core_area_um2,26140.7
 francolin_bic_peak,die_area_um2,26858.5
 francolin_bic_peak,excepted_endpoints,7252
 francolin_bic_peak,exceptions,6
-francolin_bic_peak,hold_slack_ns,0.004141
+francolin_bic_peak,hold_slack_ns,0.004159
 francolin_bic_peak,max_delays_ns,0.9
 francolin_bic_peak,period_ns,0.941
-francolin_bic_peak,power_mw,31.5627
-francolin_bic_peak,setup_slack_ns,0.006166
+francolin_bic_peak,power_mw,31.5579
+francolin_bic_peak,setup_slack_ns,0.009314
 francolin_bic_peak,synth_cells,51683
 francolin_bic_peak,timed_endpoints,29020
-francolin_bic_peak,wire_length_um,284208
+francolin_bic_peak,wire_length_um,284163

@@ -13,7 +13,7 @@ Software written for release 1.1 gets release 1.1's output codes, since a fabric
 It is made as a functional ECO on release 1.1's routed database (:doc:`eco_peak`): ``rtl/``, ``tb/``, ``model/`` and the stage scripts of release 1.1 stay as they are, and ``make`` still builds release 1.1.
 
 It is not released.
-On the ECO's final database at ``8d4da0b`` every check of its sign-off passes but ``routing`` (78 router markers) and ``drc`` (36 deck markers), which its route leaves beside the wires that the ECO keeps, so it is not signed off (run records, Release 1.2 peak code ECO).
+Since a last sweep of its route (``5b50208``), ``signoff run signoff/francolin_bic_peak.toml`` ends ``SIGNOFF PASS`` on the ECO's final database (30 checks passed), and the pending list is gone; but ``make signoff`` has not passed as one run, the ECO's clock report finds two tree pins over the 90 ps clock-path limit at SS, and the status-clear check fails on the ECO's RTL when its cover task runs out of time (run records, Release 1.2 peak code ECO).
 
 Done so far
 ~~~~~~~~~~~
@@ -25,14 +25,17 @@ Done so far
 - The ECO stage through placement: 582 cells added (516 from the patch, 15 tree buffers, 20 hold pads, 17 port buffers and the rest from slew and hold repair), none resized, moved or removed at placement; the 36 start cells that the patch leaves without load stay in place.
 - A route of the changed nets in a scratch design where every kept net is special, then repair rounds, each of which keeps the nets at the ECO's check_drc markers and their neighbours regular and lets the router repair them.
 - Flavor swaps after the route: faster on setup paths and, new, slower on hold paths where setup keeps 5 ps.
+- The detailed router does not judge corner spacing and end-of-line rules against special shapes, nor, in its incremental pass, between two nets that it reads as routed. A last sweep with every net regular, where the nets of the ``check_drc`` markers between two nets lose their wires and are routed again, cleared the route: sign-off's ``routing`` and ``drc`` pass on the final database, setup +9.3 ps at SS and hold +4.2 ps at FF, and ``signoff run`` ends ``SIGNOFF PASS``.
 - A fresh clone of main at ``0046f2d`` built release 1.1 from an empty folder with ``make gds views THREADS=8`` in 2 h 58 min beside other runs, and gave the same 26 files as build A.
 
 Open
 ~~~~
 
-- The detailed router does not judge corner spacing and end-of-line rules against special shapes. After the scratch route ``check_drc`` finds 937 markers beyond release 1.1's; two repair rounds, at 0.4 and 2 um, take them to 203, and sign-off reads 78 router markers and 36 deck markers on 59 of 294 windows. Six forms of the route have missed a clean result, and the stage takes 2 h 18 min at 12 threads against the 60-minute target.
-- Timing is met after the route and swaps (setup +6.2 ps at SS, hold +4.1 ps at FF in the flow), and ``slack``, ``electrical`` and ``clocks`` pass in sign-off; the twin leaf buffers keep the new registers' clock pins within the slew limit.
-- Not run on the final database: the clock report, power ratios, the own checks and clock tree power.
+- The route stage takes about 3 h 15 min (2 h 18 min at 12 threads to the repair rounds, 55 minutes for the sweep at 8) against the 60-minute target.
+- ``make peak-clock-report``: the net from the ECO's gate ``eco_gate_3`` to its two buffers reaches 117.2 ps of slew at SS against 90 ps; every other corner passes.
+- The ECO's clock tree draws 0.704 mW at idle against the 0.70 mW that release 1.1's tree met; standard cells 17.996 mW at full load, idle/full 10.2%, partial/full 47.7%.
+- ``status-clear`` on the ECO's RTL: its four proof tasks pass, and its cover task does not end in the script's 20 minutes.
+- ``make signoff`` has not run as one run on this database; its parts ran as the run records say.
 
 1.1
 ---

@@ -9,7 +9,7 @@ It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 
 Release 1.1 (clock tree power) is signed off at `70e273c`, where `make signoff` on build A ended `SIGNOFF PASS` and `SIGNOFF TARGET PASS` with every own check passing, and the figures below come from that build.
 A fresh clone of `0046f2d` repeated the release from an empty build folder with one `make signoff`, every stage's figures equal to build A's.
 Release 1.0.1 (`47ca161`) stays signed off and buildable from its commit.
-Release 1.2, which adds the register PEAK and a per-channel peak code as a functional ECO on release 1.1's routed database, is not signed off: on the ECO's final database at `8d4da0b` every check of its sign-off passes but `routing` (78 router markers) and `drc` (36 deck markers), both corner spacing and end-of-line rules that its route leaves beside the wires that the ECO keeps (run records, Release 1.2 peak code ECO).
+Release 1.2, which adds the register PEAK and a per-channel peak code as a functional ECO on release 1.1's routed database, is not released: since a last sweep of its route (`5b50208`), `signoff run` ends `SIGNOFF PASS` on the ECO's final database, but `make signoff` has not passed as one run, the ECO's clock report finds two tree pins at 117.2 ps against the 90 ps clock-path limit at SS, and the ECO's status-clear check fails on its cover task's time-out (run records, Release 1.2 peak code ECO).
 The release notes give each release's changes, builds, sign-off and figures.
 
 ## Targets and results
@@ -49,14 +49,16 @@ All results are from release 1.1's build A, recorded by `make signoff RECORD=1` 
 
 | Release | Commit | Build | Sign-off |
 |---|---|---|---|
-| 1.2 | not released | release 1.1 from an empty folder, then the ECO at `8d4da0b` (12 threads) | open: `routing` 78 and `drc` 36 markers; every other check passes |
+| 1.2 | not released | release 1.1 from an empty folder at `8d4da0b` (8 threads), the ECO to its repair rounds at 12 threads, the sweep onward at `5b50208` (8 threads) | `SIGNOFF PASS` (`francolin_bic_peak`, 30 passed); own checks: clock report and status clear fail |
 | 1.1 | `70e273c` | builds A and B from empty build folders at `4db4e3f`, the ECO onward at `6dead39` | `SIGNOFF PASS` and `SIGNOFF TARGET PASS`, repeated from a clean checkout at `0046f2d` |
 | 1.0.1 | `47ca161` | builds A and B from empty build folders at `6761f5e` | `SIGNOFF PASS` and `SIGNOFF TARGET PASS` |
 | 1.0 | `e398569` | closure run D from an empty build folder at `5dd4681` | `SIGNOFF PASS`, but a clean rebuild of `ec4961c` failed `rebuilt` and the clock report |
 
 ## Known limitations
 
-- Release 1.2's route leaves 78 router markers and 36 deck markers after two repair rounds, which do not converge, and takes 2 h 18 min at 12 threads against 60 minutes (run records, Release 1.2 peak code ECO).
+- Release 1.2's route stage takes about 3 h 15 min (2 h 18 min for the scratch route and two repair rounds at 12 threads, 55 minutes for the sweep at 8) against 60 minutes; whether the sweep alone could replace the repair rounds is not known (run records, Release 1.2 peak code ECO).
+- Release 1.2's ECO gate `eco_gate_3` drives its buffers at 117.2 ps of slew at SS against the clock tree's 90 ps, and its clock tree draws 0.704 mW at idle against release 1.1's 0.70 mW target (run records, Release 1.2 peak code ECO).
+- The status-clear check's cover task does not end within its 20 minutes on release 1.2's RTL, so that check fails there (run records, Release 1.2 peak code ECO).
 - Release 1.2 keeps 36 start cells that its patch leaves without load and adds 595 cells against the 600 of its target (run records, Release 1.2 peak code ECO).
 - Setup at SS has 2.7 ps to spare and hold at FF 3.0 ps, and the ECO's gate step that closed the last setup miss has met one case so far (release notes, 1.1).
 - The clock tree meets its idle power target by 4.4 uW, so any change to the tree must be measured again (release notes, 1.1).
@@ -97,7 +99,7 @@ The own checks are `make own-checks` (four-state reset simulation, multiplier op
 
 Times vary from machine to machine. On this machine (15 cores, 47 GB), `make ci` took about 20 minutes from an empty build folder with `THREADS=4`, and one `make signoff THREADS=8` from a fresh clone of release 1.1 took 5 h 25 min, 2 h 20 min of it in detailed routing (peak 21.8 GB). The sign-off alone took about 25 minutes in closure run D, beside about an hour of own checks.
 
-The release 1.2 ECO has its own targets, each saving its database in `build/eco/flow/`: `peak-src` (the patches in `eco/` applied to a copy of the sources), `peak-synth`, `peak-patch` (`flow/eco_patch.py`), `peak-apply`, `peak-route` (a scratch design with every kept net special, the wires copied back and checked, then repair rounds on the markers beyond release 1.1's against the ECO's nets, one for each distance in `PEAK_NEAR_UMS`, keeping the best round), `peak-swap`, `peak-final`, `peak-gds` and `peak-views`; `make peak-mutants` runs the hand-made mutants of its new logic, and `make signoff` runs both sign-off configurations and the own checks on both final databases.
+The release 1.2 ECO has its own targets, each saving its database in `build/eco/flow/`: `peak-src` (the patches in `eco/` applied to a copy of the sources), `peak-synth`, `peak-patch` (`flow/eco_patch.py`), `peak-apply`, `peak-route` (a scratch design with every kept net special, the wires copied back and checked, then repair rounds on the markers beyond release 1.1's against the ECO's nets, one for each distance in `PEAK_NEAR_UMS`, keeping the best round, then a last sweep with every net regular; the apply, route and repair stages run at `PEAK_ROUTE_THREADS` = 12 and the sweep at `PEAK_SWEEP_THREADS` = 8, the counts that the build behind its `SIGNOFF PASS` ran at), `peak-swap`, `peak-final`, `peak-gds` and `peak-views`; `make peak-mutants` runs the hand-made mutants of its new logic, and `make signoff` runs both sign-off configurations and the own checks on both final databases.
 Build times vary from machine to machine.
 
 ## Layout of the repository

@@ -556,7 +556,7 @@ $(ECO_BUILD)/peak_2_swept.odb: $(ECO_STAMPS)/sweep.hash
 	@grep -h '^PEAK' $(ECO_BUILD)/peak_2_sweep_prep.log $(ECO_BUILD)/peak_2_sweep.log $(ECO_BUILD)/peak_2_sweep_merge.log \
 	  $(ECO_BUILD)/peak_2_swept_check.log
 
-$(ECO_STAMPS)/swap.hash: $(ECO_BUILD)/peak_2_swept.odb flow/peak_3_extract.tcl flow/peak_3_swap.tcl flow/clock_align.tcl \
+$(ECO_STAMPS)/swap.hash: $(ECO_BUILD)/peak_2_swept.odb flow/peak_3_extract.tcl flow/peak_3_swap.tcl flow/peak_3_clock_slew.tcl flow/clock_align.tcl \
   $(LATE) $(SDC) FORCE
 	$(call content_stamp,$(OPENROAD) -version)
 

@@ -6,6 +6,7 @@ source $flow_dir/clock_align.tcl
 read_corner_views {slow fast}
 read_db $build/peak_2_swept.odb
 set block [ord::get_db_block]
+source $flow_dir/peak_3_clock_slew.tcl
 
 # Time the routed wires as peak_3_extract.tcl extracted them
 read_constraints_on_wires [list apply {{file} {
@@ -13,6 +14,7 @@ read_constraints_on_wires [list apply {{file} {
 }} $build/peak_2_swept.spef]
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_stage peak_3_input PEAK_ROUTED
+report_clock_slew PEAK_ROUTED
 
 # Keep the clock tree's flavors, as the release's ECO does
 set clock_cells {}
@@ -58,7 +60,8 @@ proc setup_misses {} {
     -endpoint_path_count 1]]
 }
 
-# Return the drivers of the nets that break a slew limit
+# Return the drivers of the nets that break a slew limit: the timer's check, and the clock-path limit at
+# the pins of the clock tree, which that check leaves out (peak_3_clock_slew.tcl)
 proc slew_drivers {} {
   sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set found {}
@@ -72,10 +75,10 @@ proc slew_drivers {} {
       if {[$iterm isOutputSignal]} { dict set found [[$iterm getInst] getName] [$iterm getInst] }
     }
   }
+  foreach inst [clock_slew_drivers] { dict set found [$inst getName] $inst }
   return [dict values $found]
 }
 
-set hold_before [lindex [corner_slack fast min] 0]
 set original {}
 
 # Swap cells to their next faster flavor, keeping each one's first master, and return the count
@@ -92,12 +95,20 @@ proc swap_faster {insts} {
 }
 
 # Swap the drivers of nets that break a slew limit to a faster flavor, which drives harder in the same
-# footprint
+# footprint. A tree cell swapped here moves the clock arrival of the registers below it; the setup and
+# hold rounds below time the paths with it.
 for {set round 1} {$round <= 3} {incr round} {
   set swapped [swap_faster [slew_drivers]]
   puts "PEAK: slew round $round, $swapped drivers swapped to a faster flavor"
   if {$swapped == 0} break
 }
+# The slew swaps meet a limit, so they stay: the give-back below takes back the setup swaps alone, and the
+# hold rounds after it mend what hold the slew swaps cost
+set slew_swaps $original
+set original {}
+puts [format "PEAK: %d drivers on a faster flavor for slew; setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
+  [dict size $slew_swaps] [lindex [corner_slack slow max] 0] [lindex [corner_slack fast min] 0]]
+set hold_before [lindex [corner_slack fast min] 0]
 
 # Swap the cells on the failing setup paths to faster flavors, a round at a time. A flavor has the
 # same footprint and pins, so the routed wires stay as they are. The swaps are given back if they
@@ -113,10 +124,10 @@ for {set round 1} {$round <= 10} {incr round} {
 set hold_worst [lindex [corner_slack fast min] 0]
 if {$hold_worst < 0 && $hold_worst < $hold_before && [dict size $original]} {
   dict for {name master} $original { [$block findInst $name] swapMaster $master }
-  puts [format "PEAK: hold read %.1f ps after the swaps, so every swap was given back" $hold_worst]
+  puts [format "PEAK: hold read %.1f ps after the swaps, so every setup swap was given back" $hold_worst]
   set original {}
 }
-puts [format "PEAK: %d cells on a faster flavor; setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
+puts [format "PEAK: %d cells on a faster flavor for setup; setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
   [dict size $original] [lindex [corner_slack slow max] 0] [lindex [corner_slack fast min] 0]]
 
 # Mend hold misses by swapping a cell of the failing path to its next slower flavor (SLVT to LVT to RVT),
@@ -186,4 +197,5 @@ puts [format "PEAK: %d cells on a slower flavor for hold; setup %.1f ps at the s
   $slowed [lindex [corner_slack slow max] 0] [lindex [corner_slack fast min] 0]]
 
 report_stage peak_3_swap PEAK_SWAP
+report_clock_slew PEAK_SWAP
 save_stage peak_3_swap

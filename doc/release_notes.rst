@@ -32,7 +32,7 @@ Open
 ~~~~
 
 - The route stage takes about 3 h 15 min (2 h 18 min at 12 threads to the repair rounds, 55 minutes for the sweep at 8) against the 60-minute target.
-- ``make peak-clock-report``: the net from the ECO's gate ``eco_gate_3`` to its two buffers reaches 117.2 ps of slew at SS against 90 ps; every other corner passes.
+- ``francolin_bic_peak:electrical:slew/func/SS`` and ``francolin_bic_peak:electrical:slew/shift/SS``, which ``make peak-clock-report`` also finds: on the last final database, ``eco_gate_3_buffer_1/A`` at 0.1172 ns and ``eco_gate_3/GCLK`` at 0.1069 ns of slew at SS against the constraints' 0.09 ns clock-path limit; every other corner passes. The swap stage's slew rounds took their misses from the timer's slew check, which leaves that limit out; they now read it at every pin of the clock tree (``a8617ca``), and in a build of the change the swap stage read 0 tree pins over it, but that build's final database, clock report and sign-off were not reached. A trial put the gate on SLVT at 89.2 ps.
 - The ECO's clock tree draws 0.704 mW at idle against the 0.70 mW that release 1.1's tree met; standard cells 17.996 mW at full load, idle/full 10.2%, partial/full 47.7%.
 - ``status-clear`` on the ECO's RTL: its four proof tasks pass, and its cover task does not end in the script's 20 minutes.
 - ``make signoff`` has not run as one run on this database; its parts ran as the run records say.

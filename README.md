@@ -57,7 +57,9 @@ All results are from release 1.1's build A, recorded by `make signoff RECORD=1` 
 ## Known limitations
 
 - Release 1.2's route stage takes about 3 h 15 min (2 h 18 min for the scratch route and two repair rounds at 12 threads, 55 minutes for the sweep at 8) against 60 minutes; whether the sweep alone could replace the repair rounds is not known (run records, Release 1.2 peak code ECO).
-- Release 1.2's ECO gate `eco_gate_3` drives its buffers at 117.2 ps of slew at SS against the clock tree's 90 ps, and its clock tree draws 0.704 mW at idle against release 1.1's 0.70 mW target (run records, Release 1.2 peak code ECO).
+- `francolin_bic_peak:electrical:slew/func/SS` and `francolin_bic_peak:electrical:slew/shift/SS`: on release 1.2's last final database (`5b50208`), 2 pins over the constraints' 0.09 ns clock-path slew limit, `eco_gate_3_buffer_1/A` at 0.1172 ns and `eco_gate_3/GCLK` at 0.1069 ns. `signoff run` does not report them, and the timer's own slew check leaves the clock-path limit out. The ECO's swap stage now holds the clock tree's pins to that limit by flavor swaps (`a8617ca`), and in a build of it the swap stage read 0 tree pins over the limit (setup +9.4 ps SS, hold +4.2 ps FF), but its final database, clock report and sign-off were not reached; a trial put the gate on SLVT at 89.2 ps, 0.8 ps under the limit (run records, Release 1.2 peak code ECO).
+- Release 1.2's clock tree draws 0.704 mW at idle against release 1.1's 0.70 mW target (run records, Release 1.2 peak code ECO).
+- Release 1.1's stages repair slew with the timer's check alone, which leaves out the clock-path limit; release 1.1's clock report, which reads that limit, passes on its final database (release notes, 1.1).
 - The status-clear check's cover task does not end within its 20 minutes on release 1.2's RTL, so that check fails there (run records, Release 1.2 peak code ECO).
 - Release 1.2 keeps 36 start cells that its patch leaves without load and adds 595 cells against the 600 of its target (run records, Release 1.2 peak code ECO).
 - Setup at SS has 2.7 ps to spare and hold at FF 3.0 ps, and the ECO's gate step that closed the last setup miss has met one case so far (release notes, 1.1).

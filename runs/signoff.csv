@@ -32,8 +32,8 @@ francolin_bic_peak,exceptions,6
 francolin_bic_peak,hold_slack_ns,0.004159
 francolin_bic_peak,max_delays_ns,0.9
 francolin_bic_peak,period_ns,0.941
-francolin_bic_peak,power_mw,31.5579
-francolin_bic_peak,setup_slack_ns,0.009314
+francolin_bic_peak,power_mw,31.5584
+francolin_bic_peak,setup_slack_ns,0.008604
 francolin_bic_peak,synth_cells,51683
 francolin_bic_peak,timed_endpoints,29020
 francolin_bic_peak,wire_length_um,284163

@@ -13,7 +13,7 @@ Software written for release 1.1 gets release 1.1's output codes, since a fabric
 It is made as a functional ECO on release 1.1's routed database (:doc:`eco_peak`): ``rtl/``, ``tb/``, ``model/`` and the stage scripts of release 1.1 stay as they are, and ``make`` still builds release 1.1.
 
 It is not released.
-Since a last sweep of its route (``5b50208``), ``signoff run signoff/francolin_bic_peak.toml`` ends ``SIGNOFF PASS`` on the ECO's final database (30 checks passed), and the pending list is gone; but ``make signoff`` has not passed as one run, the ECO's clock report finds two tree pins over the 90 ps clock-path limit at SS, and the status-clear check fails on the ECO's RTL when its cover task runs out of time (run records, Release 1.2 peak code ECO).
+On a build of ``a8617ca`` from an empty folder (run ``release_1_2_final_9``), ``signoff run signoff/francolin_bic_peak.toml`` ends ``SIGNOFF PASS`` on the ECO's final database (30 checks passed) and ``make peak-clock-report`` passes at every corner and mode; but ``make signoff`` has not passed as one run, and the status-clear check fails on the ECO's RTL when its cover task runs out of time (run records, Release 1.2 peak code ECO).
 
 Done so far
 ~~~~~~~~~~~
@@ -25,15 +25,16 @@ Done so far
 - The ECO stage through placement: 582 cells added (516 from the patch, 15 tree buffers, 20 hold pads, 17 port buffers and the rest from slew and hold repair), none resized, moved or removed at placement; the 36 start cells that the patch leaves without load stay in place.
 - A route of the changed nets in a scratch design where every kept net is special, then repair rounds, each of which keeps the nets at the ECO's check_drc markers and their neighbours regular and lets the router repair them.
 - Flavor swaps after the route: faster on setup paths and, new, slower on hold paths where setup keeps 5 ps.
-- The detailed router does not judge corner spacing and end-of-line rules against special shapes, nor, in its incremental pass, between two nets that it reads as routed. A last sweep with every net regular, where the nets of the ``check_drc`` markers between two nets lose their wires and are routed again, cleared the route: sign-off's ``routing`` and ``drc`` pass on the final database, setup +9.3 ps at SS and hold +4.2 ps at FF, and ``signoff run`` ends ``SIGNOFF PASS``.
+- The detailed router does not judge corner spacing and end-of-line rules against special shapes, nor, in its incremental pass, between two nets that it reads as routed. A last sweep with every net regular, where the nets of the ``check_drc`` markers between two nets lose their wires and are routed again, cleared the route: sign-off's ``routing`` and ``drc`` pass on the final database.
+- The swap stage's slew rounds read the constraints' clock-path limit at every pin of the clock tree, which the timer's slew check leaves out, and put ``eco_gate_3`` on ICGx2 SLVT. On run ``release_1_2_final_9``, a build of ``a8617ca`` from an empty folder, ``signoff run`` ends ``SIGNOFF PASS`` (setup +8.6 ps at SS, hold +4.2 ps at FF) and ``make peak-clock-report`` passes at every corner and mode, its worst tree pin 89.2 ps at SS.
 - A fresh clone of main at ``0046f2d`` built release 1.1 from an empty folder with ``make gds views THREADS=8`` in 2 h 58 min beside other runs, and gave the same 26 files as build A.
 
 Open
 ~~~~
 
 - The route stage takes about 3 h 15 min (2 h 18 min at 12 threads to the repair rounds, 55 minutes for the sweep at 8) against the 60-minute target.
-- ``francolin_bic_peak:electrical:slew/func/SS`` and ``francolin_bic_peak:electrical:slew/shift/SS``, which ``make peak-clock-report`` also finds: on the last final database, ``eco_gate_3_buffer_1/A`` at 0.1172 ns and ``eco_gate_3/GCLK`` at 0.1069 ns of slew at SS against the constraints' 0.09 ns clock-path limit; every other corner passes. The swap stage's slew rounds took their misses from the timer's slew check, which leaves that limit out; they now read it at every pin of the clock tree (``a8617ca``), and in a build of the change the swap stage read 0 tree pins over it, but that build's final database, clock report and sign-off were not reached. A trial put the gate on SLVT at 89.2 ps.
-- The ECO's clock tree draws 0.704 mW at idle against the 0.70 mW that release 1.1's tree met; standard cells 17.996 mW at full load, idle/full 10.2%, partial/full 47.7%.
+- The clock-path slew at SS has 0.8 ps to spare: ``eco_gate_3_buffer_1/A`` at 89.2 ps against the constraints' 90 ps, with ``eco_gate_3`` on ICGx2 SLVT after the swap stage's slew rounds (``make peak-clock-report``, run ``release_1_2_final_9``). ``signoff run`` does not judge that limit, and the timer's slew check leaves it out; the swap stage reads it at every pin of the clock tree.
+- The ECO's clock tree draws 0.704 mW at idle against the 0.70 mW that release 1.1's tree met; standard cells 17.996 mW at full load, idle/full 10.2%, partial/full 47.7% (``make power-ratios``, run ``release_1_2_final_9``).
 - ``status-clear`` on the ECO's RTL: its four proof tasks pass, and its cover task does not end in the script's 20 minutes.
 - ``make signoff`` has not run as one run on this database; its parts ran as the run records say.
 

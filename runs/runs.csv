@@ -85,3 +85,4 @@ release_1_2_final_5_signoff,2026-12-29,9183417,eco sign-off,60893,8083.6,1.7,0.0
 release_1_2_final_6,2026-12-29,08781a5,eco final,60906,8085.0,6.3,0.0,4.0,,176,apply with twin leaf buffers (595 cells added); scratch route 2345 nets in 25.5 min; repair rounds at 0.4 0.4 2.0 um (7469 2698 10582 nets; round 3 63.6 min); check_drc markers beyond release 1.1's 937 then 284 258 176 (68 two-net against kept special wires); best round 3 kept; 61 flavor swaps; sign-off not run on this database
 release_1_2_final_7,2026-12-29,8d4da0b,eco final,60906,8085.0,6.2,0.0,4.1,,203,release 1.1 from an empty folder (THREADS=8) then the ECO at THREADS=12; scratch route 2345 nets in 19.9 min; repair rounds at 0.4 2.0 um (7469 13572 nets; 39.4 and 69.5 min); check_drc markers beyond release 1.1's 937 then 284 203; 42 faster and 3 slower flavor swaps; sign-off: routing 78 markers and drc 36 on 59 of 294 windows fail; every other check passes
 release_1_2_final_8,2026-12-30,5b50208,eco final,60906,8085.0,9.3,0.0,4.2,,0,sweep after the repair rounds of 8d4da0b (8 threads): 178 nets of 98 two-net check_drc markers rerouted; router markers 1860 then 497 6 0 in 50.8 min; check_drc two-net markers beyond release 1.1 98 to 5; 42 faster and 3 slower flavor swaps; signoff run PASS (routing and drc pass); peak clock report fails 117.2 ps at SS on eco_gate_3 buffers
+release_1_2_final_9,2026-12-31,a8617ca,eco final,60906,8085.0,8.6,0.0,4.2,,0,release 1.1 and the ECO from an empty folder (release 1.1 THREADS=8; ECO route 12 then sweep 8); repair rounds 937 then 284 check_drc markers; sweep 178 nets of 98 markers; router markers 1860 then 497 6 0 in 52.4 min; swap stage slew rounds on the clock-path limit put eco_gate_3 on ICGx2 SLVT; 41 faster and 3 slower flavor swaps; signoff run PASS (30); peak clock report PASS (89.2 ps at SS); status-clear cover task times out

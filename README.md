@@ -9,7 +9,7 @@ It is hardened flat on ASAP7 in an L-shaped outline with six SRAM macros, about 
 Release 1.1 (clock tree power) is signed off at `70e273c`, where `make signoff` on build A ended `SIGNOFF PASS` and `SIGNOFF TARGET PASS` with every own check passing, and the figures below come from that build.
 A fresh clone of `0046f2d` repeated the release from an empty build folder with one `make signoff`, every stage's figures equal to build A's.
 Release 1.0.1 (`47ca161`) stays signed off and buildable from its commit.
-Release 1.2, which adds the register PEAK and a per-channel peak code as a functional ECO on release 1.1's routed database, is not released: since a last sweep of its route (`5b50208`), `signoff run` ends `SIGNOFF PASS` on the ECO's final database, but `make signoff` has not passed as one run, the ECO's clock report finds two tree pins at 117.2 ps against the 90 ps clock-path limit at SS, and the ECO's status-clear check fails on its cover task's time-out (run records, Release 1.2 peak code ECO).
+Release 1.2, which adds the register PEAK and a per-channel peak code as a functional ECO on release 1.1's routed database, is not released: on a build of `a8617ca` from an empty folder (run `release_1_2_final_9`), `signoff run` ends `SIGNOFF PASS` on the ECO's final database and the ECO's clock report passes at every corner and mode, but `make signoff` has not passed as one run and the ECO's status-clear check fails on its cover task's time-out (run records, Release 1.2 peak code ECO).
 The release notes give each release's changes, builds, sign-off and figures.
 
 ## Targets and results
@@ -49,7 +49,7 @@ All results are from release 1.1's build A, recorded by `make signoff RECORD=1` 
 
 | Release | Commit | Build | Sign-off |
 |---|---|---|---|
-| 1.2 | not released | release 1.1 from an empty folder at `8d4da0b` (8 threads), the ECO to its repair rounds at 12 threads, the sweep onward at `5b50208` (8 threads) | `SIGNOFF PASS` (`francolin_bic_peak`, 30 passed); own checks: clock report and status clear fail |
+| 1.2 | not released | release 1.1 and the ECO from an empty folder at `a8617ca` (release 1.1 and the sweep onward at 8 threads, the ECO's route to its repair rounds at 12) | `SIGNOFF PASS` (`francolin_bic_peak`, 30 passed); own checks: status clear fails |
 | 1.1 | `70e273c` | builds A and B from empty build folders at `4db4e3f`, the ECO onward at `6dead39` | `SIGNOFF PASS` and `SIGNOFF TARGET PASS`, repeated from a clean checkout at `0046f2d` |
 | 1.0.1 | `47ca161` | builds A and B from empty build folders at `6761f5e` | `SIGNOFF PASS` and `SIGNOFF TARGET PASS` |
 | 1.0 | `e398569` | closure run D from an empty build folder at `5dd4681` | `SIGNOFF PASS`, but a clean rebuild of `ec4961c` failed `rebuilt` and the clock report |
@@ -57,8 +57,8 @@ All results are from release 1.1's build A, recorded by `make signoff RECORD=1` 
 ## Known limitations
 
 - Release 1.2's route stage takes about 3 h 15 min (2 h 18 min for the scratch route and two repair rounds at 12 threads, 55 minutes for the sweep at 8) against 60 minutes; whether the sweep alone could replace the repair rounds is not known (run records, Release 1.2 peak code ECO).
-- `francolin_bic_peak:electrical:slew/func/SS` and `francolin_bic_peak:electrical:slew/shift/SS`: on release 1.2's last final database (`5b50208`), 2 pins over the constraints' 0.09 ns clock-path slew limit, `eco_gate_3_buffer_1/A` at 0.1172 ns and `eco_gate_3/GCLK` at 0.1069 ns. `signoff run` does not report them, and the timer's own slew check leaves the clock-path limit out. The ECO's swap stage now holds the clock tree's pins to that limit by flavor swaps (`a8617ca`), and in a build of it the swap stage read 0 tree pins over the limit (setup +9.4 ps SS, hold +4.2 ps FF), but its final database, clock report and sign-off were not reached; a trial put the gate on SLVT at 89.2 ps, 0.8 ps under the limit (run records, Release 1.2 peak code ECO).
-- Release 1.2's clock tree draws 0.704 mW at idle against release 1.1's 0.70 mW target (run records, Release 1.2 peak code ECO).
+- Release 1.2's clock-path slew at SS has 0.8 ps to spare: `eco_gate_3_buffer_1/A` at 89.2 ps against the constraints' 90 ps, with `eco_gate_3` on ICGx2 SLVT (`make peak-clock-report` on run `release_1_2_final_9`). `signoff run` does not judge the clock-path limit, and the timer's own slew check leaves it out; the ECO's swap stage and `make peak-clock-report` read it at every pin of the clock tree (run records, Release 1.2 peak code ECO).
+- Release 1.2's clock tree draws 0.704 mW at idle against release 1.1's 0.70 mW target (`make power-ratios` on run `release_1_2_final_9`; run records, Release 1.2 peak code ECO).
 - Release 1.1's stages repair slew with the timer's check alone, which leaves out the clock-path limit; release 1.1's clock report, which reads that limit, passes on its final database (release notes, 1.1).
 - The status-clear check's cover task does not end within its 20 minutes on release 1.2's RTL, so that check fails there (run records, Release 1.2 peak code ECO).
 - Release 1.2 keeps 36 start cells that its patch leaves without load and adds 595 cells against the 600 of its target (run records, Release 1.2 peak code ECO).
